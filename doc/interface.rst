@@ -148,6 +148,8 @@ When a build has written its last bin table record, the block puts a DONE flit
 on the ring. It takes the first cycle in which no passing flit needs the east
 output. If passing flits fill 16 cycles in a row after the DONE became ready,
 ``ring_in_ready`` is held low for one cycle to make room.
+The cluster field of the DONE flit is the cluster id of the build's snapshot,
+which equals the cluster field of the BUILD.
 
 A flit takes at most 3 cycles from ``ring_in_data`` to ``ring_out_data``
 when ``ring_out_ready`` is high.
@@ -158,6 +160,7 @@ Instance records
 Each read request asks for 128 bytes at ``instance base + 128 * i`` for
 instance ``i`` of the build, and the L2 returns them in request order on
 ``rsp_data``. Only the low 608 bits are used.
+Request and write addresses are taken modulo 2^64.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +223,8 @@ bits [64j+63 : 64j].
      - 0
 
 Every bin starts empty at the start of each build.
+A BUILD with a count of 0 issues no read request and writes only the 64 bin
+table records, all of empty bins, before its DONE flit.
 
 Arithmetic
 ----------
@@ -241,6 +246,8 @@ operation, including those of the scene setup.
 - An exact zero sum is +0 in RN and RU and -0 in RD, unless both inputs are
   zeros of the same sign, which give that zero. A product's sign is the
   exclusive OR of the input signs.
+- A difference ``a - b`` is the sum ``a + (-b)``, with the sign bit of b
+  inverted, so the rules above apply to a and -b.
 - Halving or quartering a value lowers its exponent by 1 or 2. A result whose
   exponent would fall below 1 is a zero of the value's sign. Zeros,
   infinities and NaNs are unchanged.
@@ -285,6 +292,7 @@ maximum per axis). For each axis, at the start of a build:
 - ``h = max/2 - min/2`` in RN, with the halving rule above.
 - ``scale = 128 / h`` in RN when h is a positive, finite, normal number, and
   +0 otherwise.
+  When h is at most 2^-121, the quotient overflows and scale is +infinity.
 - ``origin_half = min/2``.
 
 For a non-empty leaf, on each axis:
@@ -294,6 +302,8 @@ For a non-empty leaf, on each axis:
 - ``q = d * scale`` in RN.
 - The code is 0 when q is a NaN or q < 0.5, 255 when q >= 127.5, and
   floor(2q) otherwise.
+  An infinite q compares as a value, so +infinity gives 255 and -infinity
+  gives 0.
 
 Working with halves keeps every intermediate value finite for scene bounds
 up to the largest finite magnitude, so a centroid near the edge of a scene of

@@ -1,0 +1,187 @@
+Buru-TLAS design review
+=======================
+
+The Buru-TLAS plan was reviewed before any design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries, the clock and power plans, and the design's own hazards.
+Each row below is a fault that was shown with a failing case, with the fix
+that the plan and the interface specification now carry and the run that
+covers it. DR-1 to DR-13 come from the first review, R2-1 to R2-4 from a second
+reading of the fixed plan. A run marked "planned" has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The tile schedule assumed records exactly 12 cycles apart. One missing
+       L2 beat puts 13 cycles between two records of a tile, and the second
+       record's second lower-sum add then meets the first record's centroid
+       add in the lane's one adder.
+     - high
+     - A free-running slot counter gives cycle c to tile c mod
+       ``TILE_COUNT``, and the next ready record goes to the tile that owns
+       the cycle, so a tile's records are always whole frames apart. Each
+       unit's operation offsets are distinct modulo ``TILE_COUNT``.
+     - Planned: gaps
+   * - DR-2
+     - A write-port stall relied on SRAM read data holding. The bin unit
+       reads result slot 100 and freezes, the fill side writes slots 101 and
+       102, and the single-port result SRAM's output then shows another word
+       or X. The bin register file's output is not held either.
+     - high
+     - The result read is captured in a register that survives the freeze.
+       The bin register file keeps reading the frozen stage's address while
+       no bin is written, and the bypass register holds the whole updated
+       word. The SRAM models give X after a cycle without a read.
+     - Planned: samebin, clash
+   * - DR-3
+     - The configuration was sampled late and word by word. Software moves
+       the x bounds from [0, 100] to [200, 300] while a build waits, the
+       build latches minimum 200 with maximum 100, and every x code is 0. An
+       APB reset between accept and start also left a waiting build
+       disabled and without a DONE.
+     - high
+     - A COMMIT write moves the whole configuration to the core in one
+       handshake, and its ``apb_ready`` stays low until the core has it. Each
+       accepted BUILD takes a snapshot of cluster id and scene bounds.
+     - Planned: apb_build, apb_reset, backtoback
+   * - DR-4
+     - Registered readies stayed high in the cycle that a reset asserted.
+       ``rst_n`` falls between edges, ``ring_in_ready`` stays high to the next
+       edge, and the west neighbour retires a flit that the reset then
+       clears. ``apb_ready`` had the same fault under ``presetn``.
+     - medium-high
+     - Each handshake output is gated by its domain's asynchronously
+       asserted reset, so it falls with the reset pin.
+     - Planned: core_reset, apb_reset (resets between edges under traffic,
+       and an access in the first cycle after each reset)
+   * - DR-5
+     - Degenerate scene bounds overflowed. zmin = zmax gave a scale of 256/0
+       and NaN codes, x bounds of -2e38 and 2e38 overflowed max - min to
+       infinity and put every code at 0, and a box from 2e38 to 2.2e38
+       overflowed lower + upper.
+     - medium
+     - The scale is 128/h with h = max/2 - min/2, and +0 unless h is a
+       positive finite normal number. Codes clamp to 0 to 255, and a NaN
+       gives 0. R2-4 completes the fix for the centroid.
+     - Model tests (degenerate scene axis, code boundaries) pass. Planned:
+       vectors
+   * - DR-6
+     - A core reset of one cluster in mid-traffic clears its ring stage, so a
+       BUILD for another cluster and a DONE of another cluster that were
+       passing through are lost.
+     - medium
+     - Kept as a stated limit. The interface specification says that up to
+       four flits held in the ring stage are lost and gives the drain rule
+       that the GPU follows before such a reset (see R2-3).
+     - Planned: core_reset (counts the lost flits against the limit)
+   * - DR-7
+     - The spine's 24 um hold about 875 M4 and M6 tracks, and about 1,150
+       wires pass each tile column.
+     - high
+     - The spine carries only the OR bus and short control wires. The
+       broadcast runs in two halves on M6 over the two tile rows and the ring
+       over the north row, dropping on M7 between the crossbar's blockages.
+       The power vias from M8 to M5 are counted in the track budget.
+     - Track budget in the plan (Buru-TLAS design plan, Tracks). Planned:
+       global-route congestion of the first full top-level run
+   * - DR-8
+     - Tiles of 56 x 70 um at 60% gave 0.102 um2 a cell, against 0.122 for a
+       comparable ASAP7 block with plain flops, while scan flops and
+       floating-point arrays need more.
+     - medium
+     - The tile area is derived from its flop share and cell mix, 4,731 um2
+       in the first cut (0.123 um2 a cell at 60%), and resized from the first
+       synthesis.
+     - Planned: cell area of the first tile synthesis, tile utilization at
+       its first placement
+   * - DR-9
+     - Ring budgets did not add up between abutted copies. Each side could
+       spend 620 ps inside, so one copy's ring output and its neighbour's
+       ring input took 1,240 ps of a 1,000 ps period.
+     - medium
+     - Ring outputs are budgeted at 650 ps outside (at most 350 ps inside)
+       and ring inputs at 350 ps, so each abutted pair adds to one period.
+     - Planned: port budgets at sign-off, flat timing of two abutted copies
+       from the delivered Liberty views
+   * - DR-10
+     - A registered ring output ready lost a flit. The neighbour lowers
+       ``ring_out_ready`` while the east register holds flit A, and the next
+       edge loads flit B over it. Using the raw ready instead left about
+       55 ps across the die.
+     - medium
+     - Two-entry skid buffers at both ring ends, with a registered
+       ``ring_in_ready`` at the west and a registered ``ring_out_ready`` at
+       the east, and at most 3 cycles pin to pin.
+     - Planned: ring
+   * - DR-11
+     - Setting ``TILE_COUNT`` nearest to 292,000 cells adds tiles that add no
+       throughput and widen the die (13 tiles in rows of 7 and 6 gave 576 um).
+     - medium
+     - No change to the rule, which the requirements set. The tiles are
+       placed by query in two rows of ``ceil(TILE_COUNT/2)``, and the tile's
+       shape is chosen for a die near 2:1.
+     - Planned: outline and die area at RTL freeze
+   * - DR-12
+     - The plan linked leaves by position, while the requirements keep each
+       bin's last index. With record indices 1000 + i and records 3 and 7 in
+       one bin, leaf 7 must show 1003, and the plan wrote 3.
+     - medium
+     - The bin word and the leaf carry the record's 24-bit index.
+       0xFFFFFF means no previous leaf and is reserved.
+     - Model tests (previous-index links) pass. Planned: workload,
+       samebin
+   * - DR-13
+     - The kit's SRAM models OR new data into the stored word, and the
+       register file's model has single-port pins, so the sustained run
+       fails at the 513th result with them.
+     - medium
+     - Each SRAM wrapper has a behavioural model of its own that matches its
+       Liberty pins.
+     - Planned: workload on RTL and on the netlists
+   * - R2-1
+     - A core reset alone refreshes the core's copy after the reset ends.
+       If software has written new x bounds but not yet COMMIT, a refresh
+       from the working registers makes the half-written bounds live for the
+       next BUILD.
+     - high
+     - A committed set in the ``pclk`` domain changes only on a COMMIT write
+       or an APB reset, and every refresh sends it (Buru-TLAS interface
+       specification, Configuration transfer).
+     - Planned: core_reset (with uncommitted APB writes pending)
+   * - R2-2
+     - An empty root box (lower +inf, upper -inf) under a rotation with no
+       zero terms gives only infinite products of matching sign, so the sums
+       are +inf and -inf without a NaN. The leaf was not empty, its centroid
+       was NaN, and it entered bin 0.
+     - medium
+     - A lower sum of +inf or an upper sum of -inf makes the leaf empty.
+     - Model tests (empty root box under a rotation) pass. Planned:
+       vectors
+   * - R2-3
+     - The GPU resets one cluster's core after the ring looks empty. Another
+       cluster finishes its build at that moment and sends its DONE, which is
+       caught in the reset cluster's ring stage and lost, so the builder
+       waits for it forever.
+     - medium
+     - Before resetting one cluster alone, the GPU stops sending commands
+       and waits until every build that any cluster accepted has returned
+       its DONE (Buru-TLAS interface specification, Resets).
+     - Planned: core_reset for the flit loss. The drain rule itself binds
+       the GPU's software, which no run of one copy can check.
+   * - R2-4
+     - With the centroid formed as lower/2 + upper/2 and the offset as
+       centroid - min, a scene of -2e38 to 2e38 and a centroid of 1.5e38 give
+       1.5e38 + 2e38, which overflows to infinity, so the code is 255 where
+       224 is correct.
+     - medium
+     - Work in halves: centre_half = lower/4 + upper/4, d = centre_half -
+       origin_half, q = d x scale, and the code from 2q.
+     - Model tests (1.5e38 in a scene of -2e38 to 2e38) pass. Planned:
+       vectors
