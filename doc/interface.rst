@@ -14,7 +14,8 @@ Ports
 
 Every port is registered at the block boundary. Handshakes are valid/ready: a
 transfer happens on a rising edge of ``clk`` where both are high. A valid,
-once raised, stays high with stable data until the transfer.
+once raised, stays high with stable data until the transfer, unless the reset
+of its domain asserts (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +370,10 @@ completes in its first access cycle.
      - 0x42555255
      - block identifier
 
+STATUS is sent from the core by a handshake, so it shows the core's state of
+up to 10 ``pclk`` cycles earlier. During a core reset it keeps the last value
+sent before the reset.
+
 A write to STATUS or ID, or any access to another address, completes with
 ``apb_slverr`` high and changes nothing; a read then returns 0.
 
@@ -405,15 +410,18 @@ outputs fall as the reset pin falls, not at the next edge.
    * - Event
      - Effect
    * - core reset alone
-     - The running and the waiting build are abandoned without a DONE flit.
-       Flits held in the ring stage (at most four) are lost. The core's
+     - The running and the waiting build are abandoned without a DONE flit,
+       and so is a finished build whose DONE flit has not yet left the ring
+       stage. Flits held in the ring stage (at most four) are lost. The core's
        configuration copy becomes invalid and is refreshed after the reset.
        The L2 shares the core reset, so no read return from before the reset
        arrives after it.
    * - APB reset alone
      - The registers return to their reset values (the block is disabled)
-       and the core's copy is refreshed from them. Running and waiting builds
-       finish with their snapshots and send their DONE flits.
+       and the core's copy is refreshed from them once the APB reset ends.
+       Until that refresh the core keeps its previous copy and can still
+       accept a BUILD. Running and waiting builds finish with their snapshots
+       and send their DONE flits.
    * - both
      - The block returns to its reset state.
 
@@ -450,4 +458,6 @@ Order where requests meet
    * - COMMIT during a transfer
      - Waits for the running transfer, then starts its own.
    * - DONE ready while the ring is busy
-     - Takes the first free slot, at most 17 cycles later.
+     - Takes the first free slot. After 16 cycles of passing flits,
+       ``ring_in_ready`` is held low for one cycle, and the DONE takes the
+       slot that this leaves.
