@@ -1,0 +1,95 @@
+{
+  "top": "buru_tlas",
+  "files": [
+    "rtl/apb_regs.sv",
+    "rtl/bin_ram.sv",
+    "rtl/bin_unit.sv",
+    "rtl/bit_sync.sv",
+    "rtl/broadcast_stage.sv",
+    "rtl/build_ctrl.sv",
+    "rtl/buru_tlas.sv",
+    "rtl/clock_gate.sv",
+    "rtl/collect.sv",
+    "rtl/dispatcher.sv",
+    "rtl/fetch.sv",
+    "rtl/fp32_add.sv",
+    "rtl/fp32_mul.sv",
+    "rtl/job_queue.sv",
+    "rtl/leading_zero_count.sv",
+    "rtl/morton_quant.sv",
+    "rtl/reset_sync.sv",
+    "rtl/result_buffer.sv",
+    "rtl/result_ram.sv",
+    "rtl/ring_stage.sv",
+    "rtl/scene_setup.sv",
+    "rtl/significand_increment.sv",
+    "rtl/stage_buffer.sv",
+    "rtl/stage_ram.sv",
+    "rtl/write_buffer.sv",
+    "rtl/xform_lane.sv",
+    "rtl/xform_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "buru_tlas_tb",
+    "files": [
+      "tb/fp32_ref_pkg.sv",
+      "tb/buru_ref_pkg.sv",
+      "tb/buru_tlas_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tlas.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "xform_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/buru_tlas/config.mk",
+    "sdc": [
+      "flow/buru_tlas/func.sdc",
+      "flow/buru_tlas/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sustained_instances_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

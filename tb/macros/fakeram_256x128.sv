@@ -1,0 +1,30 @@
+// Result SRAM model
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+
+  // Replace the addressed word on a write
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Register read data, unknown after any cycle without a read
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
