@@ -2,7 +2,6 @@
   "top": "xform_tile",
   "files": [
     "rtl/clock_gate.sv",
-    "rtl/carry_save_adder.sv",
     "rtl/leading_zero_count.sv",
     "rtl/significand_increment.sv",
     "rtl/fp32_mul.sv",

@@ -92,8 +92,12 @@ steady state.
 
 The tile count does not change throughput, because each tile takes one record
 every ``TILE_COUNT`` cycles. A lane needs 8 adder slots and 7 multiplier slots
-in each frame, so any count from 12 to 16 leaves free slots. The tile latency
-is about 30 cycles, plus up to ``TILE_COUNT`` - 1 cycles of waiting for the
+in each frame, so any count from 12 to 16 leaves free slots. The tile is
+hardened once and does not know the count, so each unit's operation offsets
+are chosen to differ modulo every count from 12 to 16. With one 4-stage adder
+a lane, eight dependent sums cannot be packed tighter than a 31-cycle span
+under that rule, and the tile latency is 48 cycles from ``ld_rec`` to
+``res_valid``, plus up to ``TILE_COUNT`` - 1 cycles of waiting for the
 tile's slot.
 
 Memories
@@ -677,7 +681,7 @@ Budgets
    * - Ring latency
      - at most 3 cycles pin to pin
    * - Tile latency
-     - fixed, about 30 cycles, plus up to ``TILE_COUNT`` - 1 cycles of slot
+     - fixed, 48 cycles, plus up to ``TILE_COUNT`` - 1 cycles of slot
        wait
    * - Staging cover
      - 128 slots for up to 100 cycles of L2 latency at one record a cycle,
