@@ -47,15 +47,26 @@
       "rtl/write_buffer.sv",
       "tb/fp32_ref_pkg.sv",
       "tb/buru_ref_pkg.sv",
+      "tb/buru_tb_pkg.sv",
       "tb/buru_tlas_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.gen_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=stalls +seed=2",
+      "+test=onebin +seed=3",
+      "+test=clash +seed=4",
+      "+test=arith +seed=5",
+      "+test=ring +seed=6",
+      "+test=apb +seed=7",
+      "+test=apbreset +seed=8",
+      "+test=corereset +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/tlas.py",

@@ -92,6 +92,9 @@ of its domain asserts (see Resets).
      - scan chains, K = 4 x TILE_COUNT + 8 (four a tile, seven of the
        top's ``clk`` registers, one of its ``pclk`` registers)
 
+Every read request holds a staging slot, so ``rsp_ready`` is high whenever
+the core is out of reset, and the L2 can return records at one a cycle.
+
 Ring flits
 ----------
 
