@@ -2438,7 +2438,9 @@ module buru_tlas_tb;
     wait_idle(2000, "ring after the core reset");
 
     // A core reset alone refreshes the copy from the committed set
-    $display("cycle %0d: core reset without register traffic", cycle);
+    // Leave a half-written scene behind: only the x minimum is written, and it would zero every x code
+    apb_write_check(ADDR_SCENE, 32'h7F80_0000, 1'b0, "an uncommitted x minimum");
+    $display("cycle %0d: core reset with an uncommitted scene write", cycle);
     @(posedge clk);
     #(0.7 * clk_period_ns);
     rst_n = 1'b0;
