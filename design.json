@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/buru_tlas/config.mk",
     "sdc": [
-      "flow/buru_tlas/func.sdc",
-      "flow/buru_tlas/shift.sdc"
+      "flow/buru_tlas/func.sdc"
     ]
   },
   "goal": {

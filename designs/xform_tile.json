@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/xform_tile/config.mk",
     "sdc": [
-      "flow/xform_tile/func.sdc",
-      "flow/xform_tile/shift.sdc"
+      "flow/xform_tile/func.sdc"
     ]
   },
   "goal": {

@@ -8,6 +8,41 @@ synth = "build/xform_tile/1_synth.v"
 odb = "build/xform_tile/6_final.odb"
 gds = "build/xform_tile/6_final.gds"
 
+# Spine budgets of the tile's ports: the broadcast registers beside the tile
+# take 400 ps of each cycle, the result bus to the merge register 650 ps
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ld_*", "rst_n"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["res_*"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["flow/xform_tile/func.sdc"]
