@@ -8,6 +8,53 @@ synth = "build/buru_tlas/1_synth.v"
 odb = "build/buru_tlas/6_final.odb"
 gds = "build/buru_tlas/6_final.gds"
 
+# Scan ports: in func they only hold their chain ends, in shift they carry
+# the 100 MHz chains
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their functional budgets in shift
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["req_*", "rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
 [[mode]]
 name = "func"
 sdc = ["flow/buru_tlas/func.sdc"]
