@@ -3,6 +3,7 @@
 module bin_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_port_n,
   input  logic         scan_en,
 
   // Job from the queue
@@ -368,15 +369,16 @@ module bin_unit (
   write_buffer #(
     .WIDTH (321)
   ) u_write (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (push),
-    .in_data   ({push_last, out_address, push_data}),
-    .in_ready  (advance),
-    .out_valid (out_valid),
-    .out_ready (wr_ready),
-    .out_data  (out_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_port_n (rst_port_n),
+    .scan_en    (scan_en),
+    .in_valid   (push),
+    .in_data    ({push_last, out_address, push_data}),
+    .in_ready   (advance),
+    .out_valid  (out_valid),
+    .out_ready  (wr_ready),
+    .out_data   (out_data)
   );
 
   assign wr_valid = out_valid;

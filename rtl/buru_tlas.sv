@@ -66,6 +66,32 @@ module buru_tlas #(
     .rst_n     (core_rst_n)
   );
 
+  // Give each port edge its own copy of the core reset, so the handshake gates stay short
+  logic core_rst_west_n;
+  logic core_rst_east_n;
+  logic core_rst_south_n;
+
+  reset_sync u_core_reset_west (
+    .clk       (clk),
+    .rst_pin_n (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_west_n)
+  );
+
+  reset_sync u_core_reset_east (
+    .clk       (clk),
+    .rst_pin_n (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_east_n)
+  );
+
+  reset_sync u_core_reset_south (
+    .clk       (clk),
+    .rst_pin_n (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_south_n)
+  );
+
   reset_sync u_apb_reset (
     .clk       (pclk),
     .rst_pin_n (presetn),
@@ -115,7 +141,8 @@ module buru_tlas #(
   ring_stage u_ring (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .rst_async_n    (core_rst_n),
+    .rst_west_n     (core_rst_west_n),
+    .rst_east_n     (core_rst_east_n),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
@@ -206,6 +233,7 @@ module buru_tlas #(
   fetch u_fetch (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_port_n    (core_rst_south_n),
     .scan_en       (scan_en),
     .job_accept    (job_accept),
     .job_inst_base (job_inst_base),
@@ -396,6 +424,7 @@ module buru_tlas #(
   bin_unit u_bin (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_port_n     (core_rst_south_n),
     .scan_en        (scan_en),
     .job_pending    (bin_pending),
     .job_count      (bin_count),

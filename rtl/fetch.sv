@@ -3,6 +3,7 @@
 module fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic        scan_en,
 
   // Job start
@@ -86,9 +87,16 @@ module fetch (
     end
   end
 
+  // Open the return port one cycle after reset
+  logic return_open;
+
+  always_ff @(posedge clk) begin
+    return_open <= rst_n;
+  end
+
   // Hold off both ports while in reset
-  assign req_valid = request_valid && rst_n;
+  assign req_valid = request_valid && rst_port_n;
   assign req_addr  = request_address;
-  assign rsp_ready = rst_n;
+  assign rsp_ready = return_open && rst_port_n;
 
 endmodule

@@ -3,7 +3,8 @@
 module ring_stage (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_async_n,
+  input  logic         rst_west_n,
+  input  logic         rst_east_n,
   input  logic         scan_en,
   input  logic         ring_in_valid,
   output logic         ring_in_ready,
@@ -215,8 +216,8 @@ module ring_stage (
   end
 
   // Drop the handshake outputs as soon as reset asserts
-  assign ring_in_ready  = west_ready & rst_async_n;
-  assign ring_out_valid = east_main_valid & rst_async_n;
+  assign ring_in_ready  = west_ready & rst_west_n;
+  assign ring_out_valid = east_main_valid & rst_east_n;
   assign ring_out_data  = east_main;
 
 endmodule

@@ -5,6 +5,7 @@ module write_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_port_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -73,7 +74,7 @@ module write_buffer #(
   end
 
   // Hold off the port while in reset
-  assign out_valid = port_valid && rst_n;
+  assign out_valid = port_valid && rst_port_n;
   assign out_data  = port_data;
 
   // The pipeline pushes only when told it may
