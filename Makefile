@@ -1,0 +1,156 @@
+# Buru-TLAS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+TILE_COUNT ?= 12
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NUM_CORES
+export TILE_COUNT
+export TMPDIR := /tmp
+
+# Synthesis through the flow scripts
+# The platform maps flops to DFFHQx4, which has no scan twin, so bar it here where it overrides the platform's list
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) PLATFORM=asap7 \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+RTL := $(wildcard rtl/*.sv)
+COMMON := flow/common/setup.tcl
+
+# Kit macro views
+KIT_LEF := $(PLATFORM_DIR)/lef
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+SRAMS := fakeram7_64x256 fakeram_256x128 fakeregfile_128x64
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-views tile-check
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-check
+.PHONY: clean-tile clean-top
+
+# ---------------------------------------------------------------------------
+# Transform tile
+
+TILE := build/xform_tile
+TILE_ORFS := $(CURDIR)/build/orfs-xform_tile
+TILE_SDC := $(wildcard flow/xform_tile/*.sdc)
+TILE_JSON := designs/xform_tile.json
+TILE_RTL := $(if $(wildcard $(TILE_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))') $(TILE_JSON),$(RTL))
+
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-scan: $(TILE)/3_scan.odb
+tile-pdn: $(TILE)/4_pdn.odb
+tile-place: $(TILE)/5_place.odb
+
+$(TILE)/%: export LEVEL := xform_tile
+$(TILE)/%: export DESIGN_NAME := xform_tile
+$(TILE)/%: export MACRO_LEFS :=
+$(TILE)/%: export MACRO_LIBS_SS :=
+$(TILE)/%: export MACRO_LIBS_FF :=
+$(TILE)/%: export MACRO_LIBS_TT :=
+$(TILE)/%: export ROUTING_LAYERS := M2-M5
+$(TILE)/%: export PLACE_DENSITY := 0.72
+$(TILE)/%: export ROUTABILITY_DRIVEN := 1
+$(TILE)/%: export SCAN_CHAINS := clk {0 1 2 3}
+
+$(TILE)/1_synth.v: $(TILE_RTL) flow/xform_tile/config.mk $(TILE_SDC)
+	mkdir -p $(TILE)
+	$(ORFS) DESIGN_CONFIG=flow/xform_tile/config.mk WORK_HOME=$(TILE_ORFS) synth 2>&1 | tee $(TILE)/1_synth.log
+	cp $(TILE_ORFS)/results/asap7/xform_tile/base/1_2_yosys.v $@
+	$(OPENROAD) flow/common/synth_stats.tcl 2>&1 | tee -a $(TILE)/1_synth.log
+
+$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/xform_tile/floorplan.tcl $(COMMON) $(TILE_SDC)
+	$(OPENROAD) flow/xform_tile/floorplan.tcl 2>&1 | tee $(TILE)/2_floorplan.log
+
+$(TILE)/3_scan.odb: $(TILE)/2_floorplan.odb flow/common/scan.tcl
+	$(OPENROAD) flow/common/scan.tcl 2>&1 | tee $(TILE)/3_scan.log
+
+$(TILE)/4_pdn.odb: $(TILE)/3_scan.odb flow/xform_tile/pdn.tcl
+	$(OPENROAD) flow/xform_tile/pdn.tcl 2>&1 | tee $(TILE)/4_pdn.log
+
+$(TILE)/5_place.odb: $(TILE)/4_pdn.odb flow/common/place.tcl flow/common/stitch.tcl flow/xform_tile/pins.tcl $(TILE_SDC)
+	$(OPENROAD) flow/common/place.tcl 2>&1 | tee $(TILE)/5_place.log
+
+# Abstract and timing views, one corner a session
+TILE_VIEW_SOURCE ?= 5_place.odb
+tile-views: $(TILE)/xform_tile.lef
+
+$(TILE)/xform_tile.lef: $(TILE)/$(TILE_VIEW_SOURCE) flow/xform_tile/views.tcl flow/xform_tile/model.sdc
+	for corner in slow typical fast; do \
+	  CORNERS=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD) flow/xform_tile/views.tcl 2>&1 | tee $(TILE)/views_$$corner.log || exit 1; \
+	done
+
+tile-check: export LEVEL := xform_tile
+tile-check: export ROUTING_LAYERS := M2-M5
+tile-check: $(TILE)/5_place.odb
+	CHECK_DB=$(TILE)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/check_floorplan.log
+
+clean-tile:
+	rm -rf $(TILE) $(TILE_ORFS)
+
+# ---------------------------------------------------------------------------
+# Top level
+
+TOP := build/buru_tlas
+TOP_ORFS := $(CURDIR)/build/orfs-buru_tlas
+TOP_SDC := $(wildcard flow/buru_tlas/*.sdc)
+TOP_NETLIST := $(TOP_ORFS)/results/asap7/buru_tlas/base/1_2_yosys.v
+
+top-synth: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.v: $(RTL) flow/buru_tlas/config.mk flow/buru_tlas/drop_tile_parameters.py $(TOP_SDC)
+	mkdir -p $(TOP)
+	$(ORFS) DESIGN_CONFIG=flow/buru_tlas/config.mk WORK_HOME=$(TOP_ORFS) $(TOP_NETLIST) 2>&1 | tee $(TOP)/1_synth.log
+	python3 flow/buru_tlas/drop_tile_parameters.py $(TOP_NETLIST) $@
+
+# Top stages read the tile's abstract and timing views beside the kit's SRAMs
+TILE_VIEWS := $(TILE)/xform_tile.lef
+TOP_CLK_CHAINS := $(shell seq -s ' ' $$((4 * $(TILE_COUNT))) $$((4 * $(TILE_COUNT) + 6)))
+TOP_PCLK_CHAIN := $(shell echo $$((4 * $(TILE_COUNT) + 7)))
+
+$(TOP)/%: export LEVEL := buru_tlas
+$(TOP)/%: export DESIGN_NAME := buru_tlas
+$(TOP)/%: export MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT_LEF)/$(sram).lef) $(TILE)/xform_tile.lef
+$(TOP)/%: export MACRO_LIBS_SS := $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib) $(TILE)/xform_tile_SS.lib
+$(TOP)/%: export MACRO_LIBS_TT := $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib) $(TILE)/xform_tile_TT.lib
+$(TOP)/%: export MACRO_LIBS_FF := $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib) $(TILE)/xform_tile_FF.lib
+$(TOP)/%: export ROUTING_LAYERS := M2-M7
+$(TOP)/%: export PLACE_DENSITY := 0.72
+$(TOP)/%: export ROUTABILITY_DRIVEN := 1
+$(TOP)/%: export SCAN_CHAINS := clk {$(TOP_CLK_CHAINS)} pclk {$(TOP_PCLK_CHAIN)}
+
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/3_scan.odb
+top-pdn: $(TOP)/4_pdn.odb
+top-place: $(TOP)/5_place.odb
+
+$(TOP)/synth_stats.txt: $(TOP)/1_synth.v $(TILE_VIEWS)
+	$(OPENROAD) flow/common/synth_stats.tcl 2>&1 | tee $(TOP)/synth_stats.log
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth_stats.txt flow/buru_tlas/floorplan.tcl flow/buru_tlas/pins.tcl $(COMMON) $(TOP_SDC)
+	$(OPENROAD) flow/buru_tlas/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+
+$(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/common/scan.tcl
+	$(OPENROAD) flow/common/scan.tcl 2>&1 | tee $(TOP)/3_scan.log
+
+$(TOP)/4_pdn.odb: $(TOP)/3_scan.odb flow/buru_tlas/pdn.tcl
+	$(OPENROAD) flow/buru_tlas/pdn.tcl 2>&1 | tee $(TOP)/4_pdn.log
+
+$(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/common/place.tcl flow/common/stitch.tcl flow/buru_tlas/pins.tcl $(TOP_SDC)
+	$(OPENROAD) flow/common/place.tcl 2>&1 | tee $(TOP)/5_place.log
+
+top-check: export LEVEL := buru_tlas
+top-check: export ROUTING_LAYERS := M2-M7
+top-check: $(TOP)/5_place.odb
+	CHECK_DB=$(TOP)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+
+clean-top:
+	rm -rf $(TOP) $(TOP_ORFS)
+
+# Project test and sign-off targets
+-include mk/*.mk

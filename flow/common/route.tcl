@@ -1,0 +1,84 @@
+# Routing
+
+source flow/common/setup.tcl
+load_stage $build/6_1_cts.odb
+set ::clock_tree_built 1
+read_constraints flow/$level/func.sdc
+set block [ord::get_db_block]
+
+# Keep the kit's barred cells out of repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*}
+
+# Route signals on the level's layers and clocks on M4 and above
+set top_layer [lindex [split $::env(ROUTING_LAYERS) -] end]
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top_layer
+set_wire_rc -clock -layer M5
+
+# Route globally and stop on overflow
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+pin_access
+global_route -congestion_report_file $build/6_2_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair with the routed wires at both corners, then reroute what moved
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_2_congestion_repair.rpt
+check_placement -verbose
+
+# Fill every row before detailed routing, so the router sees the decap cells' M1
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+
+# Report the repaired design at global route
+estimate_parasitics -global_routing
+set report [open $build/6_2_route.rpt w]
+foreach corner $corners {
+  puts $report [format "grt_setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]]
+  puts $report [format "grt_hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+puts $report [format "grt_setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $report
+
+# Route in detail on the level's layers
+set bottom_layer [lindex [split $::env(ROUTING_LAYERS) -] 0]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/6_2_route_drc.rpt -output_maze $build/6_2_maze.log -verbose 1
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+
+# Count violations and wire length
+set violations 0
+if {[file exists $build/6_2_route_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $build/6_2_route_drc.rpt]]
+}
+set micron [$block getDbUnitsPerMicron]
+set length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr length [$wire getLength]
+  }
+}
+set report [open $build/6_2_route.rpt a]
+puts $report "route_violations $violations"
+puts $report [format "wire_length_um %.0f" [expr {double($length) / $micron}]]
+close $report
+puts [exec cat $build/6_2_route.rpt]
+write_db $build/6_2_route.odb

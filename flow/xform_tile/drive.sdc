@@ -1,0 +1,4 @@
+# Transform tile drivers and loads
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
