@@ -89,3 +89,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Branches that no input reaches
+[[coverage.exclude]]
+module = "build_ctrl"
+text = ["default: state <= IDLE"]
+reason = "state takes only the five enumerated codes after its synchronous reset, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "build_ctrl"
+text = ["if (job_ready) begin"]
+reason = "job_ready is low only while the job queue is busy, from job_accept to job_done, and build_ctrl stays in RUN or FINISH for all of that time, so OFFER always sees job_ready high"
+
+[[coverage.exclude]]
+module = "scene_setup"
+text = ["default: state <= IDLE"]
+reason = "state takes only the 18 enumerated codes after its synchronous reset, so codes 18 to 31 never occur"

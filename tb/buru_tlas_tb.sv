@@ -1497,7 +1497,17 @@ module buru_tlas_tb;
     if (apb_ready) begin
       fail("apb_ready high as presetn falls at the first reset");
     end
-    repeat (6) @(posedge clk);
+
+    // Bypass both synchronizers for a while; the pins alone must keep every port closed
+    test_mode = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.3 * clk_period_ns);
+    check_core_ports_low("with test_mode set while rst_n is low");
+    if (apb_ready) begin
+      fail("apb_ready high with test_mode set while presetn is low");
+    end
+    test_mode = 1'b0;
+    repeat (3) @(posedge clk);
     #(0.4 * clk_period_ns);
     rst_n = 1'b1;
     repeat (2) @(posedge pclk);
@@ -1578,6 +1588,63 @@ module buru_tlas_tb;
         vector_max[axis] = vector_min[axis];
       end
       vector_push(8'h01);
+    end
+  endfunction
+
+  // A pair of magnitudes whose difference leaves the given count of leading zeros in the adder's near path.
+  // That path subtracts 2 * larger - smaller for exponents one apart and 2 * (larger - smaller) for equal ones,
+  // as a 25-bit value whose leading one must then sit at bit 24 - zeros.
+  function automatic logic [63:0] near_pair(input int zeros, input bit adjacent);
+    int exponent;
+    int magnitude;
+    int difference;
+    int lowest;
+    int larger;
+    int smaller;
+    exponent = random_range(110, 140);
+    if (adjacent) begin
+      magnitude = (1 << (24 - zeros)) | (int'(random32() >> 8) & ((1 << (24 - zeros)) - 1));
+      // Keep smaller = 2 * larger - magnitude within one binade
+      lowest = (magnitude > 32'h80_0000) ? (magnitude - 32'h80_0000 + 1) / 2 : 0;
+      larger = 32'h80_0000 + lowest + random_below((magnitude - 1) / 2 - lowest + 1);
+      smaller = 2 * larger - magnitude;
+      return {1'b0, 8'(exponent), 23'(larger), 1'b0, 8'(exponent - 1), 23'(smaller)};
+    end
+    difference = (1 << (23 - zeros)) | (int'(random32() >> 8) & ((1 << (23 - zeros)) - 1));
+    larger = 32'h80_0000 + difference + random_below(32'h80_0000 - difference);
+    smaller = larger - difference;
+    return {1'b0, 8'(exponent), 23'(larger), 1'b0, 8'(exponent), 23'(smaller)};
+  endfunction
+
+  // Cancel each row's coordinate against its translation, row r with 1 + (vector + 8r) mod 25 leading zeros,
+  // where 25 stands for an exact zero, so that consecutive records on consecutive tiles meet every count
+  function automatic void vectors_near_shift(input int count);
+    logic [63:0] pair;
+    int zeros;
+    bit adjacent;
+    for (int vector = 0; vector < count; vector++) begin
+      vector_identity(F_ONE, FP_POS_ZERO);
+      for (int row = 0; row < 3; row++) begin
+        zeros = 1 + (vector + 8 * row) % 25;
+        adjacent = (vector / 300) % 2 == 0 || zeros == 24;
+        if (zeros == 25) begin
+          pair = {2{random_float(110, 140, 1'b0)}};
+        end else begin
+          pair = near_pair(zeros, adjacent);
+        end
+
+        // Let either operand be the larger, with either sign
+        if (chance(50)) begin
+          pair = {pair[31:0], pair[63:32]};
+        end
+        if (chance(50)) begin
+          pair = pair ^ {1'b1, 31'd0, 1'b1, 31'd0};
+        end
+        vector_min[row] = pair[63:32];
+        vector_max[row] = pair[63:32];
+        vector_terms[4 * row + 3] = fp_negate(pair[31:0]);
+      end
+      vector_push(8'h01 | 8'(random32()));
     end
   endfunction
 
@@ -1976,6 +2043,21 @@ module buru_tlas_tb;
     // Near cancellation in the world box sums
     run_build(1200, GEN_CANCEL, scene_of(32'hC580_0000, F_4096), build);
 
+    // Every near-path shift on every lane of every tile, at one record a cycle
+    req_ready_pattern = random_pattern(100);
+    wr_ready_pattern = random_pattern(100);
+    rsp_pattern = random_pattern(100);
+    l2_latency_min = 30;
+    l2_latency_max = 30;
+    vectors_near_shift(900);
+    run_build(directed_records.size(), GEN_DIRECTED, scene_of(F_MINUS_ONE, F_ONE), build);
+    wait_state(build, STATE_WRITTEN, 20000);
+    req_ready_pattern = random_pattern(90);
+    wr_ready_pattern = random_pattern(80);
+    rsp_pattern = random_pattern(85);
+    l2_latency_min = 5;
+    l2_latency_max = 60;
+
     // Empty build and single instance
     run_build(0, GEN_NORMAL, scene_of(fp_negate(F_100), F_100), build);
     run_build(1, GEN_NORMAL, scene_of(fp_negate(F_200), F_300), build);
@@ -1995,6 +2077,8 @@ module buru_tlas_tb;
   task automatic test_ring();
     int first;
     int second;
+    int third;
+    int fourth;
     watchdog_cycles = 40000;
     set_full_rate();
     l2_latency_min = 1;
@@ -2091,6 +2175,18 @@ module buru_tlas_tb;
     wait_state(second, STATE_WRITTEN, 5000);
     wait_cycles(30);
     if (builds[first].state != STATE_WRITTEN) begin
+      fail("a DONE flit left the ring while ring_out_ready was low");
+    end
+
+    // Two more builds finish while both east entries and the DONE register are taken
+    $display("cycle %0d: ring phase with a build finishing behind a held DONE flit", cycle);
+    new_build(30, GEN_NORMAL, copy_ctrl[15:8], copy_scene, third);
+    send_build(third, 1000);
+    new_build(25, GEN_NORMAL, copy_ctrl[15:8], copy_scene, fourth);
+    send_build(fourth, 1000);
+    wait_state(fourth, STATE_WRITTEN, 5000);
+    wait_cycles(30);
+    if (builds[first].state != STATE_WRITTEN || builds[third].state != STATE_WRITTEN) begin
       fail("a DONE flit left the ring while ring_out_ready was low");
     end
     ring_ready_pattern = random_pattern(100);
