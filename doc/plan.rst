@@ -700,9 +700,9 @@ Budgets
 Cell count and tile count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``TILE_COUNT`` is set once, after the first synthesis of the tile and the top.
-You take the synthesized cell count of one tile (C_tile) and of the top
-(C_top), and choose the count N from 12 to 16 for which N x C_tile + C_top is
+``TILE_COUNT`` is set once, after the first synthesis and placement of the
+tile and the top. You take the placed cell count of one tile (C_tile) and of
+the top (C_top), and choose the count N from 12 to 16 for which N x C_tile + C_top is
 nearest 292,000. On a tie you take the smaller N, which gives the smaller die.
 The tile's shape then follows from its measured area as described under Tile
 size.
@@ -711,12 +711,27 @@ size.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Synthesized
+     - Placed
    * - Tile cells (C_tile)
-     - to be measured at the first synthesis
-   * - Top cells (C_top)
-     - to be measured at the first synthesis
+     - 24,454
+     - 24,120
+   * - Top cells (C_top), tiles and SRAMs not counted
+     - 30,109
+     - 40,538
+   * - 12 tiles and the top
+     - 323,557
+     - 329,978
    * - Chosen ``TILE_COUNT``
-     - to be measured at the first synthesis
-   * - Run
-     - to be measured at the first synthesis
+     - 12
+     - 12
+   * - Runs
+     - tile-place-1, top-place-2
+     - tile-place-1, top-place-2
+
+Twelve tiles already exceed 292,000 cells, so 12, the least count allowed,
+is the nearest, and every larger count moves further away. The tile and the
+top both came out above their planned 23,000 and 16,000 cells: the tile
+holds 3,892 flops where 2,700 were planned, because each lane keeps its
+operands and partial sums for 48 cycles, and the top holds 8,282 flops, most
+of them in the ring, broadcast and result registers of the spine.
