@@ -7,7 +7,8 @@ across boundaries, the clock and power plans, and the design's own hazards.
 Each row below is a fault that was shown with a failing case, with the fix
 that the plan and the interface specification now carry and the run that
 covers it. DR-1 to DR-13 come from the first review, R2-1 to R2-4 from a second
-reading of the fixed plan. A run marked "planned" has not been run yet.
+reading of the fixed plan. Each entry names the run that covers it and the
+commit at which it passed, and says what has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
        ``TILE_COUNT``, and the next ready record goes to the tile that owns
        the cycle, so a tile's records are always whole frames apart. Each
        unit's operation offsets are distinct modulo ``TILE_COUNT``.
-     - Planned: gaps
+     - Bench run gaps (random L2 latency and gaps, so tiles see records one and
+       more frames apart), checked leaf by leaf, passes at commit f1ffd83. The
+       tile schedule check proves the offsets for every count from 12 to 16.
    * - DR-2
      - A write-port stall relied on SRAM read data holding. The bin unit
        reads result slot 100 and freezes, the fill side writes slots 101 and
@@ -39,7 +42,10 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
        The bin register file keeps reading the frozen stage's address while
        no bin is written, and the bypass register holds the whole updated
        word. The SRAM models give X after a cycle without a read.
-     - Planned: samebin, clash
+     - Bench runs stalls (write stalls of 900 cycles while results fill),
+       onebin (back-to-back results in one bin under stalls) and clash pass at
+       commit f1ffd83, with SRAM models that give X after a cycle without a
+       read.
    * - DR-3
      - The configuration was sampled late and word by word. Software moves
        the x bounds from [0, 100] to [200, 300] while a build waits, the
@@ -50,7 +56,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - A COMMIT write moves the whole configuration to the core in one
        handshake, and its ``apb_ready`` stays low until the core has it. Each
        accepted BUILD takes a snapshot of cluster id and scene bounds.
-     - Planned: apb_build, apb_reset, backtoback
+     - Bench runs apb (writes and COMMIT during a build with one waiting) and
+       apbreset (APB reset with one running and one waiting build) pass at
+       commit f1ffd83.
    * - DR-4
      - Registered readies stayed high in the cycle that a reset asserted.
        ``rst_n`` falls between edges, ``ring_in_ready`` stays high to the next
@@ -59,8 +67,10 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - medium-high
      - Each handshake output is gated by its domain's asynchronously
        asserted reset, so it falls with the reset pin.
-     - Planned: core_reset, apb_reset (resets between edges under traffic,
-       and an access in the first cycle after each reset)
+     - Bench runs corereset and apbreset (each reset between clock edges under
+       traffic, every handshake output checked low 50 ps after the pin falls,
+       and an access in the first cycle after each reset) pass at commit
+       f1ffd83.
    * - DR-5
      - Degenerate scene bounds overflowed. zmin = zmax gave a scale of 256/0
        and NaN codes, x bounds of -2e38 and 2e38 overflowed max - min to
@@ -70,8 +80,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - The scale is 128/h with h = max/2 - min/2, and +0 unless h is a
        positive finite normal number. Codes clamp to 0 to 255, and a NaN
        gives 0. R2-4 completes the fix for the centroid.
-     - Model tests (degenerate scene axis, code boundaries) pass. Planned:
-       vectors
+     - Model tests (degenerate scene axis, code boundaries) pass, and the bench
+       run arith (degenerate, tiny, NaN, infinite and overflowing scene bounds)
+       passes at commit f1ffd83.
    * - DR-6
      - A core reset of one cluster in mid-traffic clears its ring stage, so a
        BUILD for another cluster and a DONE of another cluster that were
@@ -80,7 +91,8 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - Kept as a stated limit. The interface specification says that up to
        four flits held in the ring stage are lost and gives the drain rule
        that the GPU follows before such a reset (see R2-3).
-     - Planned: core_reset (counts the lost flits against the limit)
+     - Bench run corereset counts the flits lost at a core reset under ring
+       traffic (1 lost, against the bound of 4) and passes at commit f1ffd83.
    * - DR-7
      - The spine's 24 um hold about 875 M4 and M6 tracks, and about 1,150
        wires pass each tile column.
@@ -89,8 +101,8 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
        broadcast runs in two halves on M6 over the two tile rows and the ring
        over the north row, dropping on M7 between the crossbar's blockages.
        The power vias from M8 to M5 are counted in the track budget.
-     - Track budget in the plan (Buru-TLAS design plan, Tracks). Planned:
-       global-route congestion of the first full top-level run
+     - Track budget in the plan (Buru-TLAS design plan, Tracks). The global-
+       route congestion record of the top is in runs/track_budget.rst.
    * - DR-8
      - Tiles of 56 x 70 um at 60% gave 0.102 um2 a cell, against 0.122 for a
        comparable ASAP7 block with plain flops, while scan flops and
@@ -99,8 +111,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - The tile area is derived from its flop share and cell mix, 4,731 um2
        in the first cut (0.123 um2 a cell at 60%), and resized from the first
        synthesis.
-     - Planned: cell area of the first tile synthesis, tile utilization at
-       its first placement
+     - Run tile-place-1: 24,120 placed cells of 3,533.8 um2 (0.147 um2 a cell)
+       at 59.3% utilization in a 69.98 x 90.18 um tile, larger than the first
+       cut.
    * - DR-9
      - Ring budgets did not add up between abutted copies. Each side could
        spend 620 ps inside, so one copy's ring output and its neighbour's
@@ -108,8 +121,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - medium
      - Ring outputs are budgeted at 650 ps outside (at most 350 ps inside)
        and ring inputs at 350 ps, so each abutted pair adds to one period.
-     - Planned: port budgets at sign-off, flat timing of two abutted copies
-       from the delivered Liberty views
+     - The port budgets pass the sdc check of the early sign-off runs at both
+       levels. Not yet run: timing at sign-off, and flat timing of two abutted
+       copies from the delivered Liberty models.
    * - DR-10
      - A registered ring output ready lost a flit. The neighbour lowers
        ``ring_out_ready`` while the east register holds flit A, and the next
@@ -119,7 +133,8 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - Two-entry skid buffers at both ring ends, with a registered
        ``ring_in_ready`` at the west and a registered ``ring_out_ready`` at
        the east, and at most 3 cycles pin to pin.
-     - Planned: ring
+     - Bench run ring (random, saturated and periodic ring_out_ready stalls,
+       every flit checked in order) passes at commit f1ffd83.
    * - DR-11
      - Setting ``TILE_COUNT`` nearest to 292,000 cells adds tiles that add no
        throughput and widen the die (13 tiles in rows of 7 and 6 gave 576 um).
@@ -127,7 +142,8 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - No change to the rule, which the requirements set. The tiles are
        placed by query in two rows of ``ceil(TILE_COUNT/2)``, and the tile's
        shape is chosen for a die near 2:1.
-     - Planned: outline and die area at RTL freeze
+     - Run top-place-2: 568.08 x 282.42 um (2.01:1) with 12 tiles in two rows
+       of six. Not yet recorded at RTL freeze.
    * - DR-12
      - The plan linked leaves by position, while the requirements keep each
        bin's last index. With record indices 1000 + i and records 3 and 7 in
@@ -135,8 +151,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - medium
      - The bin word and the leaf carry the record's 24-bit index.
        0xFFFFFF means no previous leaf and is reserved.
-     - Model tests (previous-index links) pass. Planned: workload,
-       samebin
+     - Model tests (previous-index links) pass, and the bench run onebin
+       (indices 1000 + i, every previous index and the bin table checked)
+       passes at commit f1ffd83.
    * - DR-13
      - The kit's SRAM models OR new data into the stored word, and the
        register file's model has single-port pins, so the sustained run
@@ -144,7 +161,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - medium
      - Each SRAM wrapper has a behavioural model of its own that matches its
        Liberty pins.
-     - Planned: workload on RTL and on the netlists
+     - Bench run workload (20,000 leaves, past the 513th result) passes on the
+       project's SRAM models at commit f1ffd83. Not yet run: gate-level
+       simulation.
    * - R2-1
      - A core reset alone refreshes the core's copy after the reset ends.
        If software has written new x bounds but not yet COMMIT, a refresh
@@ -154,7 +173,10 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - A committed set in the ``pclk`` domain changes only on a COMMIT write
        or an APB reset, and every refresh sends it (Buru-TLAS interface
        specification, Configuration transfer).
-     - Planned: core_reset (with uncommitted APB writes pending)
+     - Bench run corereset writes only the x minimum, without COMMIT, before a
+       core reset, and checks that the next build uses the last committed set;
+       it passes at commit c81feaf and fails (200 leaf errors) on a copy of the
+       APB block that reloads the committed set from the working registers.
    * - R2-2
      - An empty root box (lower +inf, upper -inf) under a rotation with no
        zero terms gives only infinite products of matching sign, so the sums
@@ -162,8 +184,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
        was NaN, and it entered bin 0.
      - medium
      - A lower sum of +inf or an upper sum of -inf makes the leaf empty.
-     - Model tests (empty root box under a rotation) pass. Planned:
-       vectors
+     - Model tests (empty root box under a rotation) pass, and the bench run
+       arith, which includes an empty root box under a general rotation, passes
+       at commit f1ffd83.
    * - R2-3
      - The GPU resets one cluster's core after the ring looks empty. Another
        cluster finishes its build at that moment and sends its DONE, which is
@@ -173,8 +196,9 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - Before resetting one cluster alone, the GPU stops sending commands
        and waits until every build that any cluster accepted has returned
        its DONE (Buru-TLAS interface specification, Resets).
-     - Planned: core_reset for the flit loss. The drain rule itself binds
-       the GPU's software, which no run of one copy can check.
+     - The drain rule is stated in the interface specification (Resets) and
+       binds the GPU. Bench run corereset counts the flits lost in the reset
+       cluster's ring stage and passes at commit f1ffd83.
    * - R2-4
      - With the centroid formed as lower/2 + upper/2 and the offset as
        centroid - min, a scene of -2e38 to 2e38 and a centroid of 1.5e38 give
@@ -183,5 +207,6 @@ reading of the fixed plan. A run marked "planned" has not been run yet.
      - medium
      - Work in halves: centre_half = lower/4 + upper/4, d = centre_half -
        origin_half, q = d x scale, and the code from 2q.
-     - Model tests (1.5e38 in a scene of -2e38 to 2e38) pass. Planned:
-       vectors
+     - Model tests (1.5e38 in a scene of -2e38 to 2e38 gives 224, with every
+       intermediate bit pattern) pass, and the bench run arith checks the same
+       vector on the RTL and passes at commit f1ffd83.
