@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is setup at SS in the
+functional mode with the 30 ps uncertainty and 5% derates, hold at FF;
+figures before the clock tree use ideal clocks. Area is the placed cell area
+without fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-draft
+     - tile
+     - before 5c120d1
+     - placement
+     - -34.8
+     - -237.8
+     -
+     -
+     -
+     - 2,644.7 (synthesis)
+     - tile-place-1
+   * - tile-place-1
+     - tile
+     - 5c120d1 (flow 6ac9ec9)
+     - placement
+     - +131.0
+     - 0
+     -
+     -
+     -
+     - 3,533.8
+     - tile-place-1
+   * - tile-cts-1
+     - tile
+     - 5c120d1
+     - clock tree, global route
+     - +40.0 (global route)
+     - 0
+     - -1.6 (global route)
+     - 0
+     - not routed
+     - 3,817.3
+     - in progress
+   * - top-place-1
+     - top
+     - 5431f94
+     - placement
+     - -131.3
+     - -1,192
+     -
+     -
+     -
+     - 6,054.3
+     - top-place-1
+   * - top-place-2
+     - top
+     - fd52247 (flow 6ac9ec9)
+     - placement
+     - -15.5
+     - -30.2
+     -
+     -
+     -
+     - 6,045.2
+     - top-place-2
+
+The tile-draft row is the tile's first RTL, placed at 68.3% utilization
+before its multiplier and adder were reworked; its record is part of
+tile-place-1.
