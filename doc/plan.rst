@@ -48,8 +48,8 @@ steady state.
      -
    * - ``scene_setup``
      - At build start, halves the scene bounds, forms ``h`` and divides 128 by
-       it in round-to-nearest with a small iterative divider. The setup
-       overlaps the first fetch latency.
+       it in round-to-nearest with a small iterative divider. The setup takes
+       about 130 cycles, and the build's first read request waits for it.
      -
    * - ``fetch``
      - Issues one read request a cycle at instance base + 128 x i, and only
@@ -124,7 +124,8 @@ stored word and the register file's model has single-port pins.
      - 33.25 x 46.80
      - 8
      - Two banks of four 256-bit lanes. Slot s lives in bank s[0] at address
-       s[6:1], lane L holding record bits [256L+255:256L]. Fill and drain
+       s[6:1], lane L holding used record bits [152L+151:152L] in the low
+       152 bits of its word, with the upper 104 bits written 0. Fill and drain
        alternate banks. When a returned record and the dispatcher's read need
        the same bank, the read waits one cycle.
    * - Results
@@ -177,13 +178,18 @@ Clocks, resets and modes
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock.
 
 Each reset pin has its own two-stage synchronizer (asynchronous assert,
-synchronous release), bypassed by ``test_mode``. Logic behind a synchronizer
-uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
-The handshake outputs (``ring_in_ready``, ``rsp_ready``, ``apb_ready``,
-``ring_out_valid``, ``req_valid``, ``wr_valid``) are the AND of their register
-and the synchronizer's asynchronously asserted output, so they fall with the
-reset pin. Each tile takes a synchronous reset from a register in the spine
-beside it. What a reset of one domain does at the ports is given in the
+synchronous release), bypassed by ``test_mode``. The core reset has three more
+copies, one for each port edge (west, east and south), so that each edge's
+handshake gates take their reset from a synchronizer of their own. Logic
+behind a synchronizer uses synchronous resets, because no ASAP7 scan flop has
+an asynchronous reset. The handshake outputs (``ring_in_ready``, ``rsp_ready``,
+``ring_out_valid``, ``req_valid``, ``wr_valid`` and ``apb_ready``) are the AND
+of their register and the asynchronously asserted output of their edge's core
+reset copy, or of the APB synchronizer for ``apb_ready``, so they fall with
+the reset pin. The tiles take a synchronous reset from a register that follows
+the core reset. The RTL gives each tile a register of its own, but synthesis
+merges the twelve into one, which stands at the spine's centre. What a reset
+of one domain does at the ports is given in the
 interface specification (Buru-TLAS interface specification, Resets).
 
 Two transfers cross between the domains, each by a request and an
@@ -202,10 +208,12 @@ with SE driven by ``scan_en``.
 Scan
 ----
 
-Every flop is the kit's SDFH scan flop. It has only a QN output, so each stage
-inverts, and ``scan_out`` is ``scan_in`` delayed by the chain's length,
+Every flop of the tile, and every flop of the top except the reset
+synchronizers, is the kit's SDFH scan flop. It has only a QN output, so each
+stage inverts, and ``scan_out`` is ``scan_in`` delayed by the chain's length,
 inverted when the length is odd. There are K = 4 x ``TILE_COUNT`` + 8 chains
-(56 at 12 tiles).
+(56 at 12 tiles). The flop counts below were measured by the floorplan check on
+the placed databases of runs tile-place-1 and top-place-2.
 
 .. list-table::
    :header-rows: 1
@@ -213,30 +221,35 @@ inverted when the length is odd. There are K = 4 x ``TILE_COUNT`` + 8 chains
    * - Chains
      - Ports
      - Domain
-     - Flops, estimated
+     - Flops, measured
    * - four in each tile t
      - ``scan_in[4t+3:4t]``, ``scan_out[4t+3:4t]``
      - ``clk``
-     - about 675 each (2,700 a tile)
+     - 973 each (3,892 a tile)
    * - seven of the top
      - ``scan_in[4N+6:4N]``, ``scan_out[4N+6:4N]``
      - ``clk``
-     - about 960 each (6,700 in all)
+     - 1,116 or 1,117 each (7,818 in all)
    * - one of the top
      - ``scan_in[4N+7]``, ``scan_out[4N+7]``
      - ``pclk``
-     - about 450
+     - 454
 
 N is ``TILE_COUNT``. Each chain holds at most 2,000 flops and stays in one
-clock domain, so no chain needs a lockup latch. No chain may end on a
-synchronizer's first stage. The stitch places each synchronizer's stages next
-to each other in chain order, first stage ahead of the second, which also keeps
-the first stage away from the chain's end. The tile's scan ports stand in its
-RTL so that its LEF and RTL agree. The flop estimates count the registers of
-the plan. In a tile these are the record register, the lane pipelines and the
-result register. In the top they are the port registers, skid buffers, staging
-and result write registers, broadcast registers and the bin pipeline. The first
-synthesis's figures replace them.
+clock domain, so no chain needs a lockup latch. The stitch orders the flops of
+each domain row by row, west to east and east to west in turn, and cuts the
+order into chains of equal length. No chain may end on a synchronizer's first
+stage, so the stitch moves such a flop one place up its chain. The tile's scan
+ports stand in its RTL so that its LEF and RTL agree.
+
+The ten flops of the five reset synchronizers (the core reset, its west, east
+and south copies, and the APB reset) stay out of the chains. They need an
+asynchronous clear, which no ASAP7 scan flop has, so they are the kit's
+``DFFASRHQNx1``, and ``test_mode`` bypasses them.
+
+The first cut estimated 2,700 flops a tile and 6,700 on the top's ``clk``
+chains. The tile came out at 3,892 because each lane keeps its operands and
+partial sums through the 48-cycle schedule.
 
 Partitions
 ----------
@@ -256,8 +269,8 @@ Partitions
 
 The tile's pins are all on one edge, the spine edge. They are the 608-bit
 broadcast with its load and config strobes, the 256-bit result with its valid,
-clock, reset, ``scan_en`` and four scan chains in and out, about 878 pins in
-all. The 608 broadcast pins are on M5 and the rest on M3.
+clock, reset, ``scan_en`` and four scan chains in and out, 878 pins in all,
+on M3 and M5 (see Pins).
 
 Floorplan
 ---------
@@ -268,132 +281,169 @@ block, the broadcast fans out west and east to the tiles, and results come
 back along the spine to the centre and down to the write port on the south
 edge. The ring crosses the die over the north tile row.
 
+The floorplan scripts derive every size from the synthesized cell area and the
+macros' abstracts, and they find the tiles, SRAMs and pins by query. They fix
+only the macros and the pins. No fence or guide holds the top's units in a
+region, so the placer puts each unit's cells near the macros and pins that it
+connects to, and the Regions table says where they came out.
+
+The first cut (tile 56.16 x 84.24 um, die 509.76 x 257.04 um) assumed 23,000
+cells a tile with 2,700 flops. Run tile-place-1 placed 24,120 cells with 3,892
+flops, so the tile and the die were resized from that synthesis.
+
 Tile size
 ~~~~~~~~~
 
-The tile's area follows from its cell count, its flop share and the 60%
-utilization. The plan puts 23,000 placed cells in a tile, of which about 2,700
-are flops (the 608-bit record register, three lanes of multiplier and adder
-pipeline registers, and the result register). An SDFH flop covers
-1.35 x 0.27 = 0.3645 um2. The remaining cells are a datapath mix of full
-adders, XORs, AND-ORs, inverters and buffers, whose mean lies between 0.08 and
-0.10 um2 on this kit.
+The tile's core follows from its cell area and the 60% utilization, and its
+shape from the 2:1 rule for the die. The floorplan script sums the synthesized
+cell area with every flop counted as its scan flop, divides it by 0.60 and
+solves for the shape. All figures below are from run tile-place-1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean of the other cells (um2)
-     - Mean cell (um2)
-     - Tile area at 60% (um2)
-   * - 0.080
-     - 0.113
-     - 4,347
-   * - 0.090
-     - 0.122
-     - 4,685
-   * - 0.100
-     - 0.131
-     - 5,024
+   * - Figure
+     - Value
+   * - Cells, synthesized and placed
+     - 24,454 and 24,120
+   * - Flops (SDFH, 0.3645 um2 each)
+     - 3,892, covering 1,418.6 um2
+   * - Other placed cells
+     - 20,228, covering 2,115.2 um2 (0.105 um2 on average)
+   * - Cell area with scan flops, at the floorplan
+     - 3,576.6 um2
+   * - Core for 60%
+     - 5,961 um2
+   * - Core as built
+     - 68.256 x 88.020 um (6,007.9 um2)
+   * - Die
+     - 69.984 x 90.180 um
+   * - Placed cell area and utilization
+     - 3,533.8 um2, 59.3% with the well taps
 
-The first cut takes 4,731 um2, which holds a mean of up to 0.123 um2 a cell
-(other cells up to 0.091 um2). That is about the figure of a comparable ASAP7
-block with plain flops, so it leaves no margin if the datapath cells come out
-at the upper end. The first synthesis
-gives the real cell area, and the tile is resized from it.
+The mean placed cell is 0.147 um2, against the first cut's 0.113 to
+0.131 um2, mainly because of the extra flops.
 
-The tile's shape is chosen so that the die comes out near 2:1 (DR-11). With W
-and H the tile's width and height, the die is 172.8 + 6W wide and
-88.56 + 2H tall for six tile columns (see the table of regions below), and the
-2:1 condition with W x H = 4,731 um2 gives a tile of about 56 x 84 um. On the
-kit's grids this is:
+The script takes the die as ``columns`` x w + 164 um wide and 2h + 110 um
+tall, with w and h the tile core's width and height. The constants hold the
+edges, the spine, the south band, the centre block and the channels as first
+planned, and a 2:1 die then needs ``columns`` x w = 4h + 56. With six columns
+and w x h = 5,961 um2 this gives::
 
-- width 56.160 um, which is 1,040 sites of 0.054 um and a whole number of M3
-  (0.036 um) and M5 (0.048 um) pitches,
-- height 84.240 um, which is 312 rows of 0.27 um (an even count, so a mirrored
-  tile keeps its rails in step with the top's rows).
+  h = (-56 + sqrt(56 x 56 + 16 x 6 x 5,961)) / 8 = 87.82 um
+  w = 5,961 / h = 67.88 um
 
-A wider, shorter tile of the same area (62 x 76 um) gives a 546 um die that
-is only 241 um tall, and reaching 2:1 then needs about 32 um of empty rows.
+The script rounds h up to 326 rows of 0.27 um (88.020 um) and w up to 158
+steps of 0.432 um (68.256 um). That step is 8 sites of 0.054 um, 12 M3 pitches
+and 9 M5 pitches. A margin of four rows above and below and 0.864 um at each
+side keeps the outer rails and their vias inside the die. The top built from
+this tile comes out at 2.01:1 (see Regions).
 
-For another tile count, the number of tile columns is ``ceil(TILE_COUNT/2)``,
-and the same condition gives the shape. At 4,731 um2 a tile, 14 tiles (seven
-columns) give about 52 x 92 um and a 543 x 272 um die, and 16 tiles (eight
-columns) about 48 x 99 um and a 573 x 286 um die. The floorplan script places
-the tiles by query in two rows, so it needs only the tile's size.
+For another tile count the tile script takes ceil(``TILE_COUNT``/2) columns.
+At this cell area, seven columns give a core of 62.64 x 95.58 um and eight
+columns 58.32 x 102.60 um (derived, after rounding). Note that the top's
+script places each half of the tiles in columns of two, so at 14 tiles it
+places eight columns where the tile script assumes seven, and the die would
+come out at about 675 x 297 um (2.27:1, derived). At 12, 13, 15 and 16 tiles
+the two scripts agree.
 
 Regions
 ~~~~~~~
 
-For ``TILE_COUNT`` = 12 the die is 509.760 x 257.040 um (0.131 mm2), 1.98:1.
-Coordinates are in um from the south-west corner.
+For ``TILE_COUNT`` = 12 the die is 568.080 x 282.420 um (0.160 mm2), 2.01:1
+(run top-place-2). The top's floorplan script builds it from the tile's
+abstract. The width is 2 x 6 + 6 x (69.984 + 6) + 100 = 567.904 um, rounded up
+to 568.080 um on the 0.432 um step. The height is
+2 x 6 + 60 + 6 + 2 x 90.180 + 24 = 282.360 um, rounded up to 1,046 rows
+(282.420 um). The 6 um terms are the edge margins and the channels, 60 um is
+the south band, 24 um the spine and 100 um the centre block. The rows lie
+inside an eight-row margin (2.16 um). Coordinates are in um from the
+south-west corner, as placed in run top-place-2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 22 38
+   :widths: 16 24 20 40
 
    * - Region
      - x
      - y
-     - Contents
+     - Contents, as placed
    * - South band
-     - 0 to 509.76
-     - 0 to 60.48
-     - Staging SRAMs as four mirrored pairs, fetch, dispatcher, bin unit with
-       its register files, write port skid buffer
+     - 0 to 568.080
+     - 0 to 72.000
+     - Staging SRAMs at y = 6.0 to 52.8 as four mirrored pairs, lanes 0 and 1
+       at x = 50.952 to 227.952 and lanes 2 and 3 at x = 339.952 to 516.952.
+       Fetch, dispatcher, the bin unit's pipeline and the write-port skid
+       buffer between them, under the centre block
    * - South tile row
-     - six tile sites
-     - 62.64 to 146.88
-     - Tiles 0 to 5, mirrored (MX), pins on their north edge
+     - 6.048 to 561.888
+     - 72.000 to 162.180
+     - Tiles 1, 3, 5, 7, 9 and 11, mirrored (MX), pins on their north edge
    * - Spine
-     - 0 to 509.76
-     - 146.88 to 170.64
-     - Result OR gates, tile reset registers, clock trunk
+     - 0 to 568.080
+     - 162.180 to 186.180
+     - Result OR gates along its whole length, the tiles' reset register at
+       the centre. The west and east broadcast registers stand mostly near
+       the centre block, spread into it
    * - North tile row
-     - six tile sites
-     - 170.64 to 254.88
-     - Tiles 6 to 11, R0, pins on their south edge
+     - 6.048 to 561.888
+     - 186.180 to 276.360
+     - Tiles 0, 2, 4, 6, 8 and 10, R0, pins on their south edge
    * - Centre block
-     - 204.768 to 304.992
-     - 60.48 to 257.04
-     - Result SRAMs, merge register and second broadcast register at spine
-       height, ``build_ctrl``, ``scene_setup``, ring match register, APB block
-       at its north end
+     - 233.952 to 333.952, in the 112.032 um between the tile columns
+       (227.952 to 339.984)
+     - 72.000 to 282.420
+     - Result SRAMs at y = 72.0 to 156.0, bin register files at
+       y = 160.032 to 193.632, both ring skid buffers, the reset
+       synchronizers, ``build_ctrl`` and ``scene_setup``, APB block at its
+       north end
    * - Edge columns
-     - 0 to 10.368 and 499.392 to 509.76
-     - 62.64 to 254.88
-     - Ring skid buffers and their pins at the north row's height
-   * - Tile channels
-     - 8.64 wide, between any two tile sites or a tile site and the centre
-       block
+     - 0 to 6.048 and 561.888 to 568.080
      - tile rows
-     - Repeaters of the wires that run over the tiles
+     - Ring pins, and part of the east ring output register
+   * - Tile channels
+     - 5.904 or 6.048 wide, between the tiles of a row
+     - tile rows
+     - Buffers that timing repair put on the long wires, and some ring and
+       broadcast cells
 
-The tile sites in each row start at x = 10.368, 75.168, 139.968, 313.632,
-378.432 and 443.232. The south band is 2.16 um of pin access and port
-buffering at the edge, 8.64 um of port registers and hold buffers, the 46.8 um
-staging SRAMs and a 2.88 um halo. The spine is 88 rows (23.76 um), set by the
-result OR bus that runs in it on M4 (see Tracks).
+Each tile column holds one north and one south tile. In the west half, column
+c holds tile 2c at R0 in the north row and tile 2c + 1 in the south row, and
+the east half goes on with tiles 6 to 11 in the same way. The columns start at
+x = 6.048, 82.080, 157.968, 339.984, 416.016 and 491.904. The west broadcast
+register serves tiles 0 to 5 and the east one tiles 6 to 11.
 
-The centre block is 100.224 um wide, set by its two mirrored pairs of result
-SRAMs side by side: four macros of 16.72 um, two shared logic columns of
-11.232 um, 4.32 um between the backs of the pairs and 3.28 um of halo at each
-side. The pairs stand at the height of the south tile row and are as tall as a
-tile (84 um). The bin unit and its two register files, as one mirrored pair
-with a shared logic column, sit in the south band directly under them, beside
-the write port.
+Each staging pair holds bank 0 (MY) and bank 1 (R0) of one lane, with their
+pin edges facing a shared logic column of 20 um, so a pair is 86.5 um wide.
+Neighbouring pairs stand 4 um apart, halo to halo. Lanes 0 and 1 stand west
+of the centre block and lanes 2 and 3 east of it, which leaves 112 um under
+the centre block for fetch, the dispatcher and the bin unit. The SRAMs stand
+6 um above the south edge, so the rows between them and the south tile row are
+19.2 um tall.
 
-Each staging pair holds bank 0 and bank 1 of one lane, with their pin edges
-facing a shared logic column of 11.232 um. A pair is 77.732 um wide. Lanes 0
-and 1 stand at the west end of the band and lanes 2 and 3, mirrored, at the
-east end, which leaves 190 um in the middle for fetch, dispatcher and bin unit.
-The logic column is as wide as it is because every SRAM input needs hold
-buffers at the pin (about five a pin at 50 ps of hold), and a lane's column
-holds its 256 return-data port registers, about 2,650 such buffers and the
-bank read mux at about 52% utilization.
+The result SRAMs form two mirrored pairs of 45.44 um (two macros of 16.72 um
+and a 12 um logic column), 4 um apart and centred in the centre block, with
+their south edge at the south tile row's. The two bin register files stand
+4 um above them as one mirrored pair, 30 um apart, facing the bin logic
+between them, and reach through the spine into the north row's height. The
+first cut had put the register files in the south band.
 
-All macros stand on the M4 track grid, at R0 or mirrored, never rotated, so
-that their M4 pins stay on vertical edges. Every channel between two macros or
-partitions is at most 12 um.
+Every macro has a halo, 2 um around an SRAM and 1 um around a tile, and stands
+at R0, MX or MY, never rotated, so that the SRAMs' M4 pins stay on vertical
+edges.
+
+Three units came out away from where the first cut put them (run
+top-place-2):
+
+- Both ring skid buffers (512 and 256 flops) sit in the centre block beside
+  the command match, and only the east output register (256 flops) stands at
+  the east end, in the edge column, the last channel and the spine. The ring
+  input therefore crosses the west half of the die unregistered.
+- The three core reset copies sit together in the centre block at about
+  x = 258, y = 217, not at their edges. The two ring handshake paths that
+  miss by 15.5 and 14.7 ps in run top-place-2 start there.
+- The tiles' reset register is a single flop at the spine's centre (see
+  Clocks, resets and modes), buffered out to all twelve tiles.
 
 Area
 ~~~~
@@ -405,23 +455,41 @@ Area
      - Area (um2)
      - Share of the die
    * - Twelve tiles
-     - 56,771
-     - 43%
+     - 75,733.9
+     - 47.2%
    * - Fourteen SRAMs
-     - 18,629
-     - 14%
-   * - Top rows, halos and channels
-     - 55,629
-     - 43%
+     - 18,628.5
+     - 11.6%
+   * - Top's placed cells (40,538)
+     - 6,045.2
+     - 3.8%
+   * - Top's well taps and end caps (18,098)
+     - 527.7
+     - 0.3%
+   * - Halos, channels and empty rows
+     - 59,501.9
+     - 37.1%
+   * - Die
+     - 160,437.2
+     -
 
-The top's own cells (16,000 planned, with about 42% flops at 0.3645 um2) need
-about 3,300 um2. The hold buffers at the SRAMs' 2,968 input pins, about 15,000
-cells of 0.058 um2, need about 900 um2 more. The top's rows are therefore
-lightly filled, because the outline is set by the tile rows and the 2:1 rule,
-not by the top's logic.
+The areas are those of the placed database of run top-place-2. The top's own
+cells hold 8,282 flops (3,024.8 um2) and 11,355 buffers (1,239.5 um2), and they
+fill about 9% of the 66,075 um2 that the macros leave. The floorplan check's
+utilization of 64.4% counts the macros with them. The top's rows are lightly
+filled because the outline is set by the tile rows and the 2:1 rule, not by the
+top's logic.
+
+The SRAMs' 2,952 data and control inputs still need hold buffers, which the
+clock tree stage adds. At about five a pin for the macros' 50 ps of hold, that
+is about 15,000 cells of about 0.058 um2, or about 900 um2 (estimate).
 
 Pins
 ~~~~
+
+The counts and places below were read from the placed database of run
+top-place-2. The floorplan check found all 2,129 signal pins on their edges and
+layers.
 
 .. list-table::
    :header-rows: 1
@@ -431,189 +499,297 @@ Pins
      - Layer and place
    * - West
      - 258 (ring in data, valid and ready)
-     - M6, every second track (0.128 um), in a 35 um band centred on the
-       north row (about y = 195 to 230)
+     - M6, every second track (0.128 um), y = 214.800 to 247.696, centred on
+       the north row
    * - East
      - 258 (ring out)
      - M6, at exactly the offsets of the matching west pins
    * - South
      - 1,414 (read return 1,026, request 66, leaf write 322)
-     - M5, ``rsp_data`` lane by lane under its staging pair, ``req_*``
-       beside fetch, ``wr_*`` under the centre block
+     - M5. ``rsp_data`` in four groups of 256 under the staging pairs,
+       ``req_*`` at x = 246.7 to 269.1, ``wr_*`` at x = 264.1 to 317.9
    * - North
-     - about 200 (APB 81, clocks and resets 4, ``scan_en``, ``test_mode``,
-       scan 2K)
-     - M5, APB, clocks and resets at the centre block, each tile's scan pins
-       above its column
+     - 199 (APB 81, clocks and resets 4, ``scan_en``, ``test_mode``, scan
+       112)
+     - M5. APB, clocks and resets over the centre block (x = 236.6 to
+       331.3), each tile's eight scan pins over its column, the top's 16 over
+       the centre block
 
-The ring's 258 pins on every second M6 track take 33.0 um, and the 35 um band
-leaves room for the power vias that cross it. Pin k of the west edge and pin
-k of the east edge carry matching signals (``ring_in_data[k]`` and
-``ring_out_data[k]``, the valids, the readies) at the same y, so that two
-copies abut pin for pin. A short check compares the two edges of the LEF and
-fails on any difference in layer, offset or width.
+The ring's 258 pins on every second M6 track take 32.9 um. Pin k of the west
+edge and pin k of the east edge carry matching signals (``ring_in_valid`` and
+``ring_out_valid`` at y = 214.800, the readies at 214.928, and
+``ring_in_data[k]`` and ``ring_out_data[k]`` at 215.056 + 0.128k) at the same
+y and layer, so that two copies abut pin for pin. The floorplan check compares
+all 258 pairs in the placed database. The hand-off check, which compares the
+two edges of the LEF and fails on any difference in layer, offset or width, is
+not written yet.
 
-Each tile has 878 pins on its 56.16 um spine edge. The 608 broadcast pins take
-52% of the edge's 1,170 M5 tracks (62% of the 988 left by the tile's M5 straps),
-and the remaining 270 pins take 17% of its 1,560 M3 tracks.
+The ``rsp_data`` groups follow the port's 256-bit lanes, group L holding
+``rsp_data[256L+255:256L]`` within the x range of staging pair L. The staging
+lanes store 152 bits each (see Memories), so the groups do not match them.
+Only ``rsp_data[607:0]`` has loads. The 416 pins of ``rsp_data[1023:608]``,
+among them the whole group under lane 3, are unconnected, and bits 304 to 511
+enter under lane 1's pair in the west and are stored in lanes 2 and 3, 110 to
+340 um further east. Grouping the pins by the stored lanes would shorten every
+return wire.
+
+Each tile has 878 pins on its 69.984 um spine edge, spread over x = 0.585 to
+58.284 um of it. The pin placer puts 465 of them on M5 and 413 on M3, and the
+broadcast is split between the two (267 on M5, 341 on M3). The pins take 32%
+of the edge's 1,458 M5 tracks and 21% of its 1,944 M3 tracks (run
+tile-place-1).
 
 Tracks
 ~~~~~~
 
-About 1,150 wires pass each tile column from west to east: the 608-bit
-broadcast, the 256-bit result OR bus, the 258-bit ring and about 20 strobes,
-resets and enables. The spine's 23.76 um give only 495 M4 and 371 M6 tracks, so
-the spine carries the OR bus and the short control wires, and the broadcast
-and ring run on M6 over the tile rows, where the tiles leave M6 and M7 free.
+About 1,120 wires pass an inner tile column from west to east. They are the
+608 broadcast bits, at least the 241 used bits of the result OR bus, the
+258-bit ring and about ten strobes, valids and resets (counted from the RTL).
+The tile's other 15 result bits are constant 0 and are not used at the
+top. The tile's abstract blocks M1 to M5 over the tile rows, so only M6 runs
+west to east there and M7 north to south. In the spine, M2, M4 and M6 run
+west to east.
 
-The broadcast is split into two halves of 304 bits, one over each tile row.
-At each column a half drops on M7 over the tile under it to the tile's spine
-edge, and then crosses the spine on M5 to the pins of both tiles, which stand
-at the same x because the south tile is mirrored. The split is what keeps M7
-within budget, because all 608 drops over one tile would exceed the 585 M7
-tracks that the crossbar leaves.
-
-The power vias from M8 down to the tile's M5 straps land on M7 and M6 pads.
-Each M8 strap takes about 10 M6 tracks (a 0.544 um landing pad and spacing),
-and the stacks take about 3 M7 tracks at each of the tile's 26 strap
-positions. No stack or wire of the block stands inside the crossbar's M7
-blockages, which are stripes of 4.608 um (72 tracks) at a 13.824 um pitch over
-the whole die, one third of the M7 tracks.
+The table gives the tracks of each layer over one tile (or one tile column of
+the spine), counted in the placed database of run top-place-2. A track counts
+as broken when a supply via pad on its layer comes within half a wire and one
+spacing of it, because a wire on that track must then leave it every 2.7 or
+5.4 um. The M5-to-M8 stacks break the M6 and M7 tracks, and the rails' M2-to-M5
+stacks break the M4 tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer and region
      - Tracks
-     - Lost to power or crossbar
-     - Used by
+     - Under the crossbar's blockages
+     - Broken by supply vias
+     - Free
+   * - M6 over the north row
+     - 1,409
+     - 0
+     - 442
+     - 967
+   * - M6 over the south row
+     - 1,409
+     - 0
+     - 420
+     - 989
+   * - M7 over one tile
+     - 1,093
+     - 344 to 375
+     - 48 to 55
+     - about 670
+   * - M4 in the spine
+     - 500
+     - 0
+     - 193
+     - 307
+   * - M6 in the spine
+     - 375
+     - 0
+     - 106
+     - 269
+
+The supply vias take about 30% of the M6 tracks over the tile rows, where the
+first cut counted 78 of 1,316 (6%). The M8 straps now stand at 10.8 um instead
+of 21.6 um, and each stack's M6 pad is 1.572 um tall, under the whole width of
+its strap.
+
+The plan routes the ring and one half of the broadcast (304 bits) on M6 over
+the north row, and the other half on M6 over the south row. At each column a
+half drops on M7 over the tile under it to the tile's spine edge. The OR bus
+and the short control wires run in the spine. No script steers a wire to a
+layer, so this is what the global router is expected to find, not what it is
+told. Against the free tracks above, the plan's use is as follows
+(estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer and region
+     - Wires
+     - Free tracks
      - Use
    * - M6 over the north row
-     - 1,316
-     - 78
      - ring 258, broadcast half 304
-     - 45%
+     - 967
+     - 58%
    * - M6 over the south row
-     - 1,316
-     - 78
      - broadcast half 304
-     - 25%
+     - 989
+     - 31%
    * - M7 over one tile
-     - 877
-     - 292 crossbar, 78 power
-     - broadcast drops 304, scan and control 10
-     - 62% of the free tracks
+     - broadcast drops 304, scan and control about 10
+     - about 670
+     - 47%
    * - M4 in the spine
-     - 495
-     - 0
-     - OR bus 256
-     - 52%
+     - OR bus 241
+     - 307
+     - 79%
    * - M6 in the spine
-     - 371
-     - 20
-     - strobes, resets and enables 20, clock trunk about 8
-     - 8%
-   * - M5 across the spine, per column
-     - 1,350
-     - 210
-     - broadcast 608
-     - 53%
+     - strobes, resets and valids about 20, clock about 8
+     - 269
+     - 10%
 
-Both tile rows keep more than half their M6 tracks free, so the broadcast
-halves can be rebalanced if the first global route shows congestion. The ring
-and broadcast are repeated in the tile channels, where each wire drops to a
-buffer in the channel rows under its own track. A channel of the north row
-takes 562 such buffers, 8% of its area.
+The M4 in the spine is the tightest layer. If the global route finds it
+congested, part of the OR bus can move to M6 over the south row. The first
+top-level global route gives the measured use and congestion, which replace
+this table.
 
 Clock tree
 ----------
 
-``clk`` enters on the north edge at the centre block and runs as a trunk down
-the centre block to the spine, then west and east along the spine to the end
-columns. Each tile column takes a tap from the trunk to its two tiles' clock
-pins. The top's tree delivers each tile's clock pin early by the tile's own
-insertion delay, which the tile's Liberty view gives and the tree builder reads
-by default, so that a tile's registers see the same arrival as the top's. The
-SRAMs' clock pins are taken off before the tree is built and hung on the
-register tree afterwards, so that the tree builder does not put them on a
-macro tree of their own.
+``clk`` enters on the north edge over the centre block. The pin placer put it
+at x = 331.116, the east end of that range (run top-place-2). The top's tree
+is built by the stock tree builder from LVT buffers (``BUFx4`` to
+``BUFx16f``, with ``BUFx16f`` at the root), with sinks clustered by up to 30
+within 40 um, and clock wires estimated on M5. The tiles are macro sinks. The
+builder reads each tile's insertion from its Liberty view and reaches its
+clock pin that much earlier, so that a tile's registers see the same arrival
+as the top's. The tile's views must therefore be written from its clock tree
+database, because those of the placed tile (run tile-place-1) give a clock
+tree path of 1,804.6 ps at the slow corner, taken before any tree was built.
+
+The SRAMs' clock pins are taken off before the tree is built and hung on the
+nearest leaf buffer of the register tree afterwards. Otherwise the builder
+puts them on the tiles' macro tree, which clocks them well before the flops
+that they talk to. Every clock gate becomes the LVT ``ICGx2``, so that the
+gated branches start sooner. The tile's own tree uses ``BUFx4`` to
+``BUFx12f`` and the same clock gate cell.
 
 Every register in the macro, tiles included, must see at most 595 ps of
-insertion from the pin and at most 100 ps of skew. The budget below is at the
-slow corner and is an estimate until the tile's and the top's trees are built.
+insertion from the pin and at most 100 ps of skew. The top's clock tree
+script reports both over the top's registers and the tiles' registers (the
+top's arrival at each tile's clock pin plus the tile's own insertion). The
+top's tree has not been built yet. The tile's tree was built in run
+tile-cts-1, whose record is still to be written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, run tile-cts-1
+     - Slow corner
+     - Fast corner
+   * - Mean insertion (ps)
+     - 246.7
+     - 153.8
+   * - Range over the registers (ps)
+     - 227.2 to 261.4
+     - 138.3 to 164.2
+   * - Setup WNS (ps)
+     - +107.8
+     - +210.7
+   * - Hold WNS (ps)
+     - +22.6
+     - +5.1
+
+The tile's tree takes up to 261 ps, more than the 220 ps that the first cut
+allowed it. The farthest tiles are now 0 and 1, whose clock pins lie about
+420 um from ``clk`` (324 um west and 96 um south), where the first cut
+counted about 350 um. The budget below is at the slow corner, with that
+segment scaled from the first cut's 200 ps for 350 um:
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Budget (ps)
-   * - Clock pin to trunk root
+     - Basis
+   * - Clock pin to the root buffer
      - 40
-   * - Trunk to the farthest tile column (about 350 um on M6 and M7,
-       repeated)
-     - 200
+     - estimate
+   * - Root to the farthest tile column (about 420 um, repeated)
+     - 240
+     - estimate
    * - Tap to a tile clock pin
      - 20
+     - estimate
    * - Tile's own tree, pin to registers
-     - at most 220
-   * - Top leaf trees, trunk to registers
-     - about 150, padded to the window
-   * - Target arrival at every register
-     - 470, within a window of 420 to 520
+     - 261
+     - measured, run tile-cts-1
+   * - Farthest tile register
+     - 561
+     - sum
    * - Margin to 595
-     - 75
+     - 34
+     -
 
-The farthest tile's registers land at 40 + 200 + 20 + 220 = 480 ps. Taps of
-tiles nearer the centre, and the top's leaf trees, are delayed into the same
-window, which keeps the skew within 100 ps. ``pclk`` serves only the APB
-block, with its own small tree, and is not balanced against ``clk``.
+Taps of the tiles nearer ``clk``, and the top's leaf trees, must be delayed to
+within 100 ps of the farthest tile's registers, which leaves a window of 461
+to 561 ps at the slow corner (estimate). ``pclk`` serves only the APB block,
+with its own small tree, and is not balanced against ``clk``.
 
 Power grid
 ----------
 
-The tile has its own grid. M1 and M2 rails run along every row, and M5 straps
-0.24 um wide stand at a 4.32 um pitch for each net, joined to the rails at
-every crossing. The straps are the tile's supply pins. The top runs the same
-rails and M5 straps in its own rows. Over each SRAM it runs M5 straps 0.24 um
-wide, joined by V4 to the macro's M4 supply stripes, at a 2.16 um pitch for
-each net over the staging and result SRAMs and at 1.08 um over the bin
-register files. Over the whole die, M8 straps (horizontal) and M9 straps
-(vertical), 1.6 um wide at a 21.6 um pitch for each net, carry the supply.
-The M8 straps drop by stacked vias to every M5 strap of the tiles and the top
-that they cross, outside the crossbar's M7 blockages. The via arrays from M6
-upward take explicit cut pitches in the grid script, because the generator's
-defaults break the kit's via spacing there. For the drop analysis, M8 and M9
-take the extraction rules' resistance (8.4 and 8.9 ohm/um at the minimum width
-of 0.04 um), and the supply is taken as fed into every M9 strap at points
-43.2 um apart, the pitch at which the GPU's grid above joins it. That feed
-pitch is an integration rule.
-
-The static drop is at most 3% of the supply on each rail (VDD and VSS), shared
-as 1% inside a tile and 2% at the top, because the two levels' drops add. Each
-SRAM counts as 3 mW. The estimate below is at 0.7 V with an activity of 0.15
-on logic and clock gating on half the flop cycles, about 92 mW in all (30 mW
-of logic, 20 mW of clock, 42 mW of SRAMs), or 4 mW a tile.
+Each tile has its own grid, and the top joins to the tiles' M5 straps from M8.
+The straps of each net stand at the pitch given, VDD and VSS side by side.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Estimated drop (mV)
-     - Budget (mV)
-   * - Tile: rails and M5 straps
-     - 0.7
-     - 7 (1%)
-   * - Top, at a bin register file (the densest load, 15 uA/um2): M9, M8, via
-       stacks, M5 over the macro
-     - 5.8
-     - 14 (2%)
-   * - Top, over a tile: M9, M8, via stacks
-     - 3.2
-     - 14 (2%)
+   * - Level and layer
+     - Width (um)
+     - Pitch for each net (um)
+     - Joined to
+   * - Tile M1 and M2 rails
+     - 0.018
+     - 0.54, the nets alternating row by row
+     - each other and the M5 straps
+   * - Tile M5 straps, the tile's supply pins (13 a net)
+     - 0.12, 0.072 apart
+     - 5.4
+     - the rails and the top's M8
+   * - Top M1 and M2 rails, M5 straps in its own rows
+     - as in the tile
+     - as in the tile
+     - M8
+   * - Top M5 over each SRAM
+     - 0.12
+     - 2.7
+     - the macro's M4 supply stripes and M8
+   * - Top M8, horizontal
+     - 1.6, 1.6 apart
+     - 10.8
+     - every M5 strap of the top, the tiles and the SRAMs that it crosses
+   * - Top M9, vertical, the top's supply pins (26 a net)
+     - 1.6
+     - 21.6
+     - M8, with cuts at a 0.114 um pitch
 
-The register files set the top's grid, because each one draws 4.3 mA in
-281 um2, five times the density of the other SRAMs. The denser M5 straps over
-them are there for that reason.
+The M8-to-M9 cuts take an explicit pitch in the grid script, because the
+generator's default array breaks the kit's via spacing there. Each M8 strap
+drops by a stacked via to every M5 strap of its net that it crosses. Run
+top-place-2 has 2,811 full stacks on VDD, 104 of them over each tile.
+A stack's M6 pad is 0.12 x 1.572 um and its M7 pad 0.098 x 1.592 um (see
+Tracks).
+
+The crossbar's M7 blockages are stripes 4 um wide at a 12 um pitch from
+x = 0, 48 over the die, which the floorplan check measures as 33.8% of the
+die's width. They are laid after the grid, because the generator refuses vias
+through them and leaves the straps unconnected. The stacks therefore stand
+under the stripes as well: 1,017 of the 2,912 VDD M7 pads and 980 of the 2,901
+VSS M7 pads lie inside a stripe (run top-place-2). The plan's rule that no
+stack or wire of the block stands in the crossbar's tracks is therefore not
+met yet.
+
+The static drop is at most 3% of the supply on each rail (VDD and VSS), shared
+as 1% inside a tile and 2% at the top, because the two levels' drops add.
+These are the sign-off limits of the two levels. Each SRAM counts as 3 mW.
+The sign-off check feeds each net over its supply pins on their highest layer,
+the tile's over its M5 straps and the top's over its M9 straps, with the power
+of the workload run at the typical corner.
+
+No drop has been analysed yet at either level. The first cut estimated 0.7 mV
+in a tile and 5.8 mV at a bin register file, the densest load at about
+15 uA/um2, for a grid with tile straps at 4.32 um, M8 at 21.6 um and straps at
+1.08 um over the register files. In the grid as built, the tile straps at
+5.4 um raise the rail part of the tile's drop by about (5.4/4.32)^2 = 1.6
+times at the same current density, to about 1.1 mV against 7 mV (estimate).
+At the top, the M8 straps at half the pitch lower the M8 part, but the straps
+over the register files at 2.7 um carry 2.5 times the current each, so the
+top's figure has to come from the analysis.
 
 Port budgets
 ------------
@@ -653,13 +829,17 @@ wire between the pins. The driving copy may spend at most 350 ps inside and the
 receiving copy at most 650 ps, which adds to one period. A flat check of two
 abutted copies from the delivered Liberty views confirms it (DR-9).
 
-Inside the macro, the tile has budgets of its own at its pins. The broadcast
-reaches a tile's pins at most 500 ps after the clock (about 270 ps from the
-second broadcast register to the farthest tile), and a tile's result leaves its
-pins within 350 ps so that the OR chain and the merge register have the rest.
+Inside the macro, the tile has budgets of its own at its pins. The broadcast,
+its strobes and the tile reset reach a tile's pins at most 400 ps after the
+clock, which leaves 600 ps inside the tile. A tile's result leaves its pins
+within 350 ps, so that the OR chain and the merge register have the other
+650 ps.
 
 Budgets
 -------
+
+Figures that name a run are measured in that run's placed database or
+reports. The others are targets or estimates.
 
 .. list-table::
    :header-rows: 1
@@ -667,33 +847,46 @@ Budgets
    * - Item
      - Figure
    * - Cells
-     - Tile 23,000 and top 16,000 planned, about 292,000 placed in all.
-       Synthesized cells stay within 1.5 times the sign-off setting of each
-       level (46,000 for the tile, 32,000 for the top). The SRAMs' hold
-       buffers add about 15,000 placed cells to the top at the clock tree
-       stage.
+     - Tile 24,120 and top 40,538 placed (runs tile-place-1 and top-place-2),
+       329,978 in all with 12 tiles, against the requirements' estimate of
+       about 292,000. The sign-off configurations carry 46,000 (tile) and
+       32,000 (top) as planned sizes. The top's placed count is already above
+       its figure, and the SRAMs' hold buffers (about 15,000 cells,
+       estimate) are still to come.
    * - SLVT cells
-     - at most 32% at each level
+     - At most 32% at each level. Tile 30.0% placed (34.7% synthesized),
+       top 13.5% placed (22.2% synthesized).
    * - Tile utilization
-     - 60%
+     - 60%, with 59.3% placed (run tile-place-1)
    * - Channels
-     - at most 12 um
+     - At most 12 um. Tiles of a row stand 5.904 or 6.048 um apart and SRAM
+       pairs 4 um apart (run top-place-2). The rows between the staging SRAMs
+       and the south tile row are 19.2 um tall.
    * - Ring latency
      - at most 3 cycles pin to pin
    * - Tile latency
-     - fixed, 48 cycles, plus up to ``TILE_COUNT`` - 1 cycles of slot
-       wait
+     - fixed, 48 cycles from ``ld_rec`` to ``res_valid``, plus up to
+       ``TILE_COUNT`` - 1 cycles of slot wait
    * - Staging cover
      - 128 slots for up to 100 cycles of L2 latency at one record a cycle,
        with 28 to spare for the read pipeline and bank clashes
    * - Result buffer
-     - 512 slots, of which about 45 are in flight at full rate (tile
-       latency, slot wait, collect). The rest absorb write-port stalls before
-       the dispatcher stops.
+     - 512 slots. At full rate about 53 are reserved between a record's
+       issue and its merge (staging read 1, broadcast registers 3, tile 48,
+       merge register 1, from the RTL), plus the few that wait for the bin
+       unit's read. The rest absorb write-port stalls before the dispatcher
+       stops.
+   * - Between builds
+     - Builds do not overlap. After a build's last leaf the bin table takes
+       128 cycles (64 records, one every two cycles), then the DONE flit is
+       queued. Only then does the next build's scene setup start, which takes
+       about 130 cycles, and its first record then waits for the L2 latency.
    * - Clock
-     - insertion at most 595 ps, skew at most 100 ps, over all registers
+     - Insertion at most 595 ps and skew at most 100 ps over all registers.
+       The tile's own tree takes 227.2 to 261.4 ps at the slow corner (run
+       tile-cts-1). The top's tree is not built yet.
    * - Static IR drop
-     - 3% per rail, 1% inside a tile and 2% at the top
+     - 3% per rail, 1% inside a tile and 2% at the top. Not analysed yet.
    * - Throughput
      - one instance per cycle over a 20,000-instance build
 
@@ -731,7 +924,8 @@ size.
 
 Twelve tiles already exceed 292,000 cells, so 12, the least count allowed,
 is the nearest, and every larger count moves further away. The tile and the
-top both came out above their planned 23,000 and 16,000 cells: the tile
+top both came out above their planned 23,000 and 16,000 cells. The tile
 holds 3,892 flops where 2,700 were planned, because each lane keeps its
-operands and partial sums for 48 cycles, and the top holds 8,282 flops, most
-of them in the ring, broadcast and result registers of the spine.
+operands and partial sums for 48 cycles. The top holds 8,282 flops, of which
+the ring stage, the centre, west and east broadcast registers and the merge
+register hold 3,132 and the bin unit 1,670 (run top-place-2).
