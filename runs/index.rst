@@ -45,14 +45,25 @@ without fill, taps or macros.
    * - tile-cts-1
      - tile
      - 5c120d1
-     - clock tree, global route
+     - clock tree, global route, detailed route stopped
      - +40.0 (global route)
      - 0
      - -1.6 (global route)
      - 0
-     - not routed
+     - 13,617 router markers
      - 3,817.3
-     - in progress
+     - tile-route-1
+   * - tile-density-62
+     - tile
+     - 5c120d1
+     - clock tree, first detailed-route iteration
+     - +106.4 (clock tree)
+     - 0
+     - +6.5 (clock tree)
+     - 0
+     - 15,800 router markers
+     - 3,819.4
+     - tile-route-1
    * - top-place-1
      - top
      - 5431f94
