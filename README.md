@@ -73,15 +73,36 @@ and calls it.
 
 Closed:
 - Specification, reference model, RTL of every unit at full size, and the
-  testbench, with all ten runs passing at both levels.
+  testbench, with all ten runs passing at both levels; 100% line and branch
+  coverage; mutants caught above their bars.
 - Tile placed at 59.3% utilization with +131 ps at SS, and the top placed
   with -15.5 ps at SS, within the -50 ps allowed at placement.
 - `TILE_COUNT` set to 12 from the placed cell counts.
+- Scan chains stitched at both levels (4 tile chains of 973 flops, 56 top
+  chains), flushed end to end by `make scan-shift` on the placed netlists.
+- Four-state simulation in Icarus: no control output unknown after reset
+  (`scripts/fourstate.sh`).
 
-Open:
-- Clock trees, routing, GDS, views and the whole sign-off run of each level.
-- Scan shift simulation, flat timing across the hierarchy, and the check of
-  targets that `signoff` does not measure.
+Open, with what was measured:
+- Tile detailed routing does not converge on M2 to M5: 13,617 router markers
+  after three iterations, 15,800 after the first with the cells spread
+  evenly (`runs/tile-route-1.rst`). GDS, views from a routed tile and the
+  whole sign-off run of each level are therefore not done, and the top's
+  clock tree and routing have not started.
+- Clock insertion and skew over all registers, static IR drop, flat timing
+  across the hierarchy and the DR-9 check of two abutted copies are not
+  measured yet.
+- Placement leaves both ring skid buffers and the three edge reset copies in
+  the centre block; the ring input crosses the west half unregistered, and
+  the two ring handshakes miss by 15 ps (`runs/top-place-2.rst`).
+- The M7 crossbar stripes hold the power grid's via stacks (about a third of
+  the via pads on M7), since the blockages are laid after the grid.
+- The tile's clock tree takes up to 261 ps at SS, which leaves the top's
+  tree an estimated 34 ps of margin to the 595 ps limit.
+- The top holds 40,538 placed cells against its planned 16,000 and its
+  sign-off setting of 32,000; the tile 24,120 against 23,000.
+- The ten reset synchronizer flops are not scan flops, since they need an
+  asynchronous clear that no ASAP7 scan flop has.
 - Two mutants survive at the top (`fp32_mul.sv:251` in the quantize
   multiply, `scene_setup.sv:449`); both were shown by reasoning to change no
   port in any cycle, and the tool left them undecided.
