@@ -87,6 +87,18 @@ without fill, taps or macros.
      - 6,045.2
      - top-place-2
 
+   * - tile-signoff-1
+     - tile
+     - 5c120d1
+     - whole sign-off on a trial route
+     - +15.2
+     - 0
+     - -1.8
+     - 0
+     - 13,176 router, 1,346 DRC
+     - 3,821.6
+     - tile-signoff-1
+
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
 tile-place-1.

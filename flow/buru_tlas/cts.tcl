@@ -44,39 +44,39 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Hang each SRAM clock pin on the nearest leaf buffer of the register tree of its clock
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
-    lappend leaves $inst
-  }
-}
+# Hang each SRAM clock pin on the nearest leaf buffer of the register tree of its clock net
+# Where the net also feeds macros, the builder names its register tree NET_regs and its macro tree NET
 foreach {iterm net} $sram_clocks {
-  set port [[lindex [$net getBTerms] 0] getName]
+  set net_name [$net getName]
+  if {[$block findNet ${net_name}_regs] ne "NULL"} {
+    set net_name ${net_name}_regs
+  }
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
-    set output [$leaf findITerm Y]
-    if {![string match "*${port}_regs*" [[$output getNet] getName]]} {
+  foreach leaf [$block getInsts] {
+    if {![regexp "^clkbuf_leaf_\\d+_[string map {[ \\[ ] \\] . \\.} $net_name]\$" [$leaf getName]]} {
       continue
     }
     set box [$leaf getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
     if {$distance < $best_distance} {
-      set best $output
+      set best [$leaf findITerm Y]
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf buffer of $port for [[$iterm getInst] getName]"
+    error "cts: no leaf buffer of $net_name for [[$iterm getInst] getName]"
   }
   $iterm connect [$best getNet]
   puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [[$best getNet] getName] [expr {$best_distance / $micron}]]
 }
+
+# Buffer the SRAM clock wires that run far from their leaf
+repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
 
@@ -87,6 +87,13 @@ estimate_parasitics -placement
 puts "clock tree built, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Buffer the scan enable and the test mode, which reach every flop and every reset bypass
+# Case analysis holds them constant in both modes, so repair leaves them alone unless the constants are lifted first
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints flow/buru_tlas/func.sdc
+estimate_parasitics -placement
 
 # Repair slew and capacitance, then setup and hold at both corners
 repair_design

@@ -15,7 +15,15 @@ check_power_grid -net VSS
 # Write the database and the DEF ahead of any extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v
 
 # Report with extracted wires at each corner
 # The extraction annotates one corner only, so its SPEF is read back into each

@@ -43,6 +43,13 @@ puts "clock tree built, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Buffer the scan enable, which reaches every flop
+# Case analysis holds it constant in both modes, so repair leaves it alone unless the constant is lifted first
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints flow/xform_tile/func.sdc
+estimate_parasitics -placement
+
 # Repair slew and capacitance, then setup and hold at both corners
 # Hold is repaired 10 ps past the limit, because flat timing reads it 4 to 6 ps worse than the tile alone
 repair_design

@@ -1,0 +1,69 @@
+# Buru-TLAS back end: clock tree, routing, final layout and the tile's views
+
+# Thread counts are pinned: eight for the tile tree and for routing, four elsewhere
+backend_openroad = NUM_CORES=$(1) openroad -exit -no_init -threads $(1)
+KIT_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Stream a level's DEF with the kit's cells kept as instances
+# The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF
+define stream_gds
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(1)/6_final.lyt --reference-dir $(1) --lef-files $(KIT_CELL_LEFS) $(MACRO_LEFS)
+klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(3)" -rd seal_file= \
+  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/6_final.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/6_final_gds.log
+endef
+
+.PHONY: tile-cts tile-route tile-final tile-views-final
+.PHONY: top-cts top-route top-final
+
+# ---------------------------------------------------------------------------
+# Transform tile
+
+tile-cts: $(TILE)/6_1_cts.odb
+tile-route: $(TILE)/6_2_route.odb
+tile-final: $(TILE)/6_final.gds
+tile-views-final: $(TILE)/6_views.log
+
+$(TILE)/6_1_cts.odb: $(TILE)/5_place.odb flow/xform_tile/cts.tcl $(TILE_SDC)
+	$(call backend_openroad,8) flow/xform_tile/cts.tcl 2>&1 | tee $(TILE)/6_1_cts.log
+
+$(TILE)/6_2_route.odb: $(TILE)/6_1_cts.odb flow/common/route.tcl
+	$(call backend_openroad,8) flow/common/route.tcl 2>&1 | tee $(TILE)/6_2_route.log
+
+$(TILE)/6_final.odb: $(TILE)/6_2_route.odb flow/common/finish.tcl
+	$(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TILE)/6_final.log
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb
+	$(call stream_gds,$(TILE),xform_tile,$(KIT_CELL_GDS))
+
+# Write the top's views of the routed tile, one corner a session
+$(TILE)/6_views.log: $(TILE)/6_final.odb flow/common/views.tcl flow/xform_tile/model.sdc
+	for corner in slow typical fast; do \
+	  CORNERS=$$corner $(call backend_openroad,4) flow/common/views.tcl 2>&1 | tee $(TILE)/6_views_$$corner.log || exit 1; \
+	done
+	cat $(TILE)/6_views_slow.rpt $(TILE)/6_views_typical.rpt $(TILE)/6_views_fast.rpt | tee $@
+
+# ---------------------------------------------------------------------------
+# Top level
+
+top-cts: $(TOP)/6_1_cts.odb
+top-route: $(TOP)/6_2_route.odb
+top-final: $(TOP)/6_final.gds
+
+# The top balances its tree to the routed tile's insertion, which its views record
+$(TOP)/6_1_cts.odb: $(TOP)/5_place.odb flow/buru_tlas/cts.tcl $(TILE)/6_views.log $(TOP_SDC)
+	$(call backend_openroad,4) flow/buru_tlas/cts.tcl 2>&1 | tee $(TOP)/6_1_cts.log
+
+$(TOP)/6_2_route.odb: $(TOP)/6_1_cts.odb flow/common/route.tcl
+	$(call backend_openroad,8) flow/common/route.tcl 2>&1 | tee $(TOP)/6_2_route.log
+
+$(TOP)/6_final.odb: $(TOP)/6_2_route.odb flow/common/finish.tcl
+	$(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
+
+# The SRAMs have no layout of their own and stay empty cells in the stream
+$(TOP)/6_final.gds: export GDS_ALLOW_EMPTY := fake.*
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds
+	$(call stream_gds,$(TOP),buru_tlas,$(KIT_CELL_GDS) $(TILE)/6_final.gds)
