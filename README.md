@@ -101,6 +101,14 @@ Open, with what was measured:
   tree an estimated 34 ps of margin to the 595 ps limit.
 - The top holds 40,538 placed cells against its planned 16,000 and its
   sign-off setting of 32,000; the tile 24,120 against 23,000.
+- `make check-targets` (the targets that `signoff` does not measure) fails
+  on the latest databases: 12 of 22 channels between macros are wider than
+  12 um (20 um between the staging SRAMs of a pair, 19.2 um from the staging
+  SRAMs to the south tiles), 6,154 supply shapes stand on M7 inside the
+  crossbar stripes, the tile's utilization is 64.0% after the clock tree and
+  hold repair, and insertion and skew can only be estimated until the top's
+  tree exists. SLVT (tile 27.4%, top 13.5%), the ring pin pairs and the
+  2.01:1 aspect pass.
 - The ten reset synchronizer flops are not scan flops, since they need an
   asynchronous clear that no ASAP7 scan flop has.
 - Two mutants survive at the top (`fp32_mul.sv:251` in the quantize
