@@ -81,4 +81,4 @@ track-budget:
 	cp $(TRACK_SOURCE) $(TRACK_OUT)/source.odb
 	TRACK_DB=$(TRACK_OUT)/source.odb TRACK_DIR=$(TRACK_OUT) \
 	  $(TIMING_OPENROAD) scripts/track_budget.tcl 2>&1 | tee $(TRACK_OUT)/track_budget.log
-	$(PYTHON_EXE) scripts/congestion_map.py $(TRACK_OUT)/gcells.csv $(TRACK_OUT)/macros.csv $(TRACK_PICTURE)
+	$(PYTHON_EXE) scripts/track_budget.py $(TRACK_OUT) $(TRACK_PICTURE) 2>&1 | tee -a $(TRACK_OUT)/track_budget.log

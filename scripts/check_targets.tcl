@@ -166,6 +166,9 @@ proc on_m7 {shape} {
 # Check that no signal wire of the top uses M7 inside the blockages once routed
 set wired 0
 set intruders 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$top getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -175,9 +178,13 @@ foreach net [$top getNets] {
     continue
   }
   incr wired
-  foreach shape [$wire getShapes] {
-    if {[on_m7 $shape] && [in_blockage [$shape xMin] [$shape xMax]]} {
-      incr intruders
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[on_m7 $shape] && [in_blockage [$shape xMin] [$shape xMax]]} {
+        incr intruders
+      }
     }
   }
 }

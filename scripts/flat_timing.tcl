@@ -43,7 +43,7 @@ puts "flat timing: mode $mode, $corner corner ($kit_corner)"
 puts "flat timing: top $top_netlist with $top_spef"
 puts "flat timing: tile $tile_netlist with $tile_spef"
 if {$estimate} {
-  puts "flat timing: parasitics are placement estimates, so every figure below is an estimate"
+  puts "flat timing: some parasitics are estimates, so every figure below is an estimate"
 }
 
 # Read the kit's views of the corner
