@@ -37,7 +37,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check: $level from $database, die [um [$die dx]] x [um [$die dy]] um"
 
-# Check the routing layers of the flow's settings and of every signal pin
+# Check the routing layers of the flow's settings and of every signal wire
 set top_layer [dict get $target top_layer]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set flow_top [lindex [split $::env(ROUTING_LAYERS) -] end]
@@ -46,24 +46,56 @@ if {[[$tech findLayer $flow_top] getRoutingLevel] > $top_level} {
 } else {
   pass "flow routes signals up to $flow_top"
 }
+
+# Find the highest routing level that a wire segment or via reaches
+proc shape_level {shape} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getRoutingLevel]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return [[$via getTopLayer] getRoutingLevel]
+}
+
+# Walk each routed signal net's wire path by path, since this OpenROAD has no dbWire getShapes
 set high 0
+set high_nets 0
+set wired 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired
+  set net_high 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      if {[shape_level [$piece cget -shape]] > $top_level} {
+        incr net_high
       }
     }
   }
+  if {$net_high > 0} {
+    if {$high_nets < 10} {
+      puts "  [$net getName] has $net_high shapes above $top_layer"
+    }
+    incr high_nets
+  }
+  incr high $net_high
 }
 if {$high > 0} {
-  fail "$high signal wire shapes lie above $top_layer"
+  fail "$high signal wire and via shapes on $high_nets of $wired routed nets lie above $top_layer"
 } else {
-  pass "no signal wire above $top_layer"
+  pass "no signal wire or via above $top_layer, over $wired routed nets"
 }
 
 # Check utilization of the core by cells, taps and macros

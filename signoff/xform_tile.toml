@@ -70,3 +70,13 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Result bits outside every field
+[[allow]]
+what = "constant_output"
+names = [
+  "res_data[121]", "res_data[122]", "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]",
+  "res_data[248]", "res_data[249]", "res_data[250]", "res_data[251]", "res_data[252]", "res_data[253]", "res_data[254]",
+  "res_data[255]",
+]
+reason = "the result word fills bits 0 to 120 of its lower lane with the lower corner, index and empty flag, and bits 128 to 247 of its upper lane with the upper corner and Morton code, so bits 121 to 127 and 248 to 255 are tied to 0 (Buru-TLAS design plan, Memories and Tracks)"
