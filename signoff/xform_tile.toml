@@ -9,7 +9,8 @@ odb = "build/xform_tile/6_final.odb"
 gds = "build/xform_tile/6_final.gds"
 
 # Spine budgets of the tile's ports: the broadcast registers beside the tile
-# take 400 ps of each cycle, the result bus to the merge register 650 ps
+# take 400 ps of each cycle, and at least their 20 ps clock-to-output at the
+# fast corner; the result bus to the merge register takes 650 ps
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -17,7 +18,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["ld_*", "rst_n"]
-input_ns = [0.0, 0.40]
+input_ns = [0.02, 0.40]
 
 [[timing.port]]
 name = ["res_*"]

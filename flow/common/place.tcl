@@ -52,6 +52,13 @@ global_placement -skip_io -density $density
 source flow/$level/pins.tcl
 global_placement {*}$placement_options
 
+# Remove the partial blockages that steer global placement only, since the detailed placer treats them as full
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Stitch the scan chains along the placed flops
 source flow/common/stitch.tcl
 write_db $build/5_1_global.odb

@@ -70,25 +70,15 @@ if {![design_is_routed]} {
   error "route: the design has unrouted nets"
 }
 
-# Count violations and wire length
+# Save the routed database before any report
+write_db $build/6_2_route.odb
+
+# Count the router's violations
 set violations 0
 if {[file exists $build/6_2_route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [exec cat $build/6_2_route_drc.rpt]]
 }
-set micron [$block getDbUnitsPerMicron]
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr length [$wire getLength]
-  }
-}
 set report [open $build/6_2_route.rpt a]
 puts $report "route_violations $violations"
-puts $report [format "wire_length_um %.0f" [expr {double($length) / $micron}]]
 close $report
 puts [exec cat $build/6_2_route.rpt]
-write_db $build/6_2_route.odb
