@@ -108,8 +108,9 @@ $(TOP)/1_synth.v: $(RTL) flow/buru_tlas/config.mk flow/buru_tlas/drop_tile_param
 	$(ORFS) DESIGN_CONFIG=flow/buru_tlas/config.mk WORK_HOME=$(TOP_ORFS) $(TOP_NETLIST) 2>&1 | tee $(TOP)/1_synth.log
 	python3 flow/buru_tlas/drop_tile_parameters.py $(TOP_NETLIST) $@
 
-# Top stages read the tile's abstract and timing views beside the kit's SRAMs
-TILE_VIEWS := $(TILE)/xform_tile.lef
+# Top stages read the routed tile's abstract and timing views beside the kit's SRAMs
+# The views of the placed tile (tile-views) serve a trial top, with TILE_VIEWS=$(TILE)/xform_tile.lef
+TILE_VIEWS ?= $(TILE)/6_views.log
 TOP_CLK_CHAINS := $(shell seq -s ' ' $$((4 * $(TILE_COUNT))) $$((4 * $(TILE_COUNT) + 6)))
 TOP_PCLK_CHAIN := $(shell echo $$((4 * $(TILE_COUNT) + 7)))
 
@@ -120,6 +121,8 @@ $(TOP)/%: export MACRO_LIBS_SS := $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib
 $(TOP)/%: export MACRO_LIBS_TT := $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib) $(TILE)/xform_tile_TT.lib
 $(TOP)/%: export MACRO_LIBS_FF := $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib) $(TILE)/xform_tile_FF.lib
 $(TOP)/%: export ROUTING_LAYERS := M2-M7
+# The top's synthesis and placement run on eight threads, pinned like the back end's stages
+$(TOP)/%: NUM_CORES := 8
 $(TOP)/%: export PLACE_DENSITY := 0.72
 $(TOP)/%: export ROUTABILITY_DRIVEN := 1
 $(TOP)/%: export SCAN_CHAINS := clk {$(TOP_CLK_CHAINS)} pclk {$(TOP_PCLK_CHAIN)}

@@ -10,6 +10,7 @@
     "rtl/buru_tlas.sv",
     "rtl/clock_gate.sv",
     "rtl/collect.sv",
+    "rtl/collect_link.sv",
     "rtl/dispatcher.sv",
     "rtl/fetch.sv",
     "rtl/fp32_add.sv",

@@ -76,7 +76,9 @@ steady state.
    * - ``collect``
      - Valid-gated OR bus of the tiles' 256-bit results along the spine, one
        cycle from a tile's output register to the merge register at the
-       centre.
+       centre. Each half of the tiles has one bus, which starts at the
+       outermost tile and passes each tile in a link of its own
+       (``collect_link``), so that one bus a side reaches the centre.
      -
    * - ``result_buffer``
      - 512 result slots. The fill side never stalls.
@@ -186,9 +188,9 @@ an asynchronous reset. The handshake outputs (``ring_in_ready``, ``rsp_ready``,
 ``ring_out_valid``, ``req_valid``, ``wr_valid`` and ``apb_ready``) are the AND
 of their register and the asynchronously asserted output of their edge's core
 reset copy, or of the APB synchronizer for ``apb_ready``, so they fall with
-the reset pin. The tiles take a synchronous reset from a register that follows
-the core reset. The RTL gives each tile a register of its own, but synthesis
-merges the twelve into one, which stands at the spine's centre. What a reset
+the reset pin. Each tile takes its reset from a synchronizer of its own,
+which the placer puts beside the tile, so a tile's reset asserts with the pin
+like the edge copies. What a reset
 of one domain does at the ports is given in the
 interface specification (Buru-TLAS interface specification, Resets).
 
@@ -242,8 +244,9 @@ order into chains of equal length. No chain may end on a synchronizer's first
 stage, so the stitch moves such a flop one place up its chain. The tile's scan
 ports stand in its RTL so that its LEF and RTL agree.
 
-The ten flops of the five reset synchronizers (the core reset, its west, east
-and south copies, and the APB reset) stay out of the chains. They need an
+The 34 flops of the 17 reset synchronizers (the core reset, its west, east
+and south copies, one copy for each tile, and the APB reset) stay out of the
+chains. They need an
 asynchronous clear, which no ASAP7 scan flop has, so they are the kit's
 ``DFFASRHQNx1``, and ``test_mode`` bypasses them.
 
@@ -397,7 +400,8 @@ are in um from the south-west corner.
    * - Spine
      - 0 to 574.992
      - 162.180 to 186.180
-     - Result OR gates, broadcast registers and the tiles' reset register
+     - Result OR bus links, broadcast registers and the tiles' reset
+       synchronizers
    * - North tile row
      - 12.096 to 562.752
      - 186.180 to 276.360
@@ -949,14 +953,30 @@ register hold 3,132 and the bin unit 1,670 (run top-place-2).
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd52247 ("Gate each edge's handshake outputs
-from its own reset synchronizer"), the last commit that changed ``rtl/``.
-No RTL change was made in the first pass through clock trees, routing and
-GDS. The top's gate-level simulation of its synthesized netlist fails on
-the tile's own assertion in that pass (run top-signoff-1), and its cause is
-not yet found; an RTL change that it may call for would need the reason
-below. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit and its run record.
+The RTL was frozen at commit fd52247 ("Gate each edge's handshake outputs
+from its own reset synchronizer"). From there an RTL change needs a reason
+from a report, a review or a failing test, named in its commit and its run
+record. Two changes of the top have been made since, both in run top-route-2
+(``runs/top-route-2.rst``), and the tile's RTL is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``collect`` merges the results in one chain of links a side, from the
+       outermost tile to the centre, in place of one OR over all twelve
+       tiles.
+     - The global router left 16,953 overflows on M6 over the tile rows
+       after 10 iterations (run top-route-1): synthesis built the OR as one
+       block, which the placer put in the centre block, so all 3,072 result
+       wires ran from the tiles to the centre.
+   * - Each tile's reset comes from a reset synchronizer of its own, in
+       place of a register that follows the core reset.
+     - Gate-level simulation of the synthesized top failed in all 11 runs
+       (run top-signoff-1): the register starts at an arbitrary value, so at
+       the first clock edge the tile's schedule check judged a tile that had
+       not been reset. A synchronizer clears at once from the reset pin.
 
 The outline at the freeze, for ``TILE_COUNT`` = 12: 574.992 x 282.420 um,
 162,389 um2, 2.04:1 (see Regions). It holds twelve tiles of

@@ -17,11 +17,10 @@ pass_mark = mkdir -p $(SIGNOFF_MARKS) && touch $(SIGNOFF_MARKS)/$@
 
 # Build both levels to GDS, then run every check
 # A failed flow stage stops the target at once, since the checks would then judge an older layout.
-# The top is built on the routed tile's views, so its own stages never rewrite them from the placed tile.
 signoff:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-views-final
-	$(MAKE) --no-print-directory top-final TILE_VIEWS=$(TILE)/6_views.log
+	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory signoff-checks
 
 # Run every check one at a time, then fail if any failed

@@ -358,10 +358,13 @@ module buru_tlas #(
     logic         tile_record;
     logic [607:0] tile_load_data;
 
-    // Register the reset beside each tile
-    always_ff @(posedge clk) begin
-      tile_rst_n <= core_rst_n;
-    end
+    // Give each tile its own copy of the core reset, which asserts at once like the edge copies
+    reset_sync u_tile_reset (
+      .clk       (clk),
+      .rst_pin_n (rst_n),
+      .test_mode (test_mode),
+      .rst_n     (tile_rst_n)
+    );
 
     if (tile < WEST_TILES) begin : gen_west
       assign tile_config    = west_config;
@@ -392,7 +395,8 @@ module buru_tlas #(
 
   // Result collection and buffer
   collect #(
-    .TILE_COUNT (TILE_COUNT)
+    .TILE_COUNT (TILE_COUNT),
+    .WEST_TILES (WEST_TILES)
   ) u_collect (
     .clk         (clk),
     .rst_n       (core_rst_n),

@@ -1,36 +1,56 @@
 // Tile result collection
 
 module collect #(
-  parameter int TILE_COUNT = 12
+  parameter int TILE_COUNT = 12,
+  parameter int WEST_TILES = TILE_COUNT / 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
 
   input  logic [TILE_COUNT-1:0]        tile_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TILE_COUNT-1:0][255:0] tile_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                         merge_valid,
   output logic [255:0]                 merge_data
 );
 
-  // Gate each tile's result fields by its valid
-  logic [240:0] gated [TILE_COUNT];
+  // Run one bus a side along the spine, from the outermost tile to the centre
+  // Each tile joins the bus in a link of its own, which synthesis keeps apart, so the links are placed beside their
+  // tiles and one bus a side reaches the merge register instead of every tile's result
+  localparam int EAST_TILES = TILE_COUNT - WEST_TILES;
 
-  for (genvar tile = 0; tile < TILE_COUNT; tile++) begin : gen_gate
-    assign gated[tile] = {tile_data[tile][247:128], tile_data[tile][120:0]} & {241{tile_valid[tile]}};
+  logic [240:0] west_bus [WEST_TILES+1];
+  logic [240:0] east_bus [EAST_TILES+1];
+
+  assign west_bus[0] = '0;
+  assign east_bus[0] = '0;
+
+  for (genvar link = 0; link < WEST_TILES; link++) begin : gen_west
+    collect_link #(
+      .FIRST (link == 0)
+    ) u_link (
+      .valid   (tile_valid[link]),
+      .data    (tile_data[link]),
+      .bus_in  (west_bus[link]),
+      .bus_out (west_bus[link+1])
+    );
   end
 
-  // Merge the gated buses
+  for (genvar link = 0; link < EAST_TILES; link++) begin : gen_east
+    collect_link #(
+      .FIRST (link == 0)
+    ) u_link (
+      .valid   (tile_valid[TILE_COUNT-1-link]),
+      .data    (tile_data[TILE_COUNT-1-link]),
+      .bus_in  (east_bus[link]),
+      .bus_out (east_bus[link+1])
+    );
+  end
+
+  // Merge the two sides
   logic [240:0] merged;
 
-  always_comb begin
-    merged = '0;
-    for (int tile = 0; tile < TILE_COUNT; tile++) begin
-      merged = merged | gated[tile];
-    end
-  end
+  assign merged = west_bus[WEST_TILES] | east_bus[EAST_TILES];
 
   // Merge register
   logic [240:0] merge_fields;

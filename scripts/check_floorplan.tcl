@@ -395,7 +395,7 @@ set synchronizers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   # Keep reset synchronizer stages out of scan: they need an asynchronous clear, which no scan flop has
-  if {[string match DFFASRHQN* $master] && [regexp {(^|/)u_[a-z_]*reset[a-z_]*/stage[12]} [$inst getName]]} {
+  if {[string match DFFASRHQN* $master] && [regexp {(^|[/.])u_[a-z_]*reset[a-z_]*/stage[12]} [$inst getName]]} {
     incr synchronizers
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     if {$plain < 10} {
