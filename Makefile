@@ -126,13 +126,17 @@ $(TOP)/%: NUM_CORES := 8
 $(TOP)/%: export PLACE_DENSITY := 0.72
 $(TOP)/%: export ROUTABILITY_DRIVEN := 1
 $(TOP)/%: export SCAN_CHAINS := clk {$(TOP_CLK_CHAINS)} pclk {$(TOP_PCLK_CHAIN)}
-# The top's first routing pass: the global router's overflow iterations took one to four minutes each with 50 allowed
-# (18,988 overflows left after 10), and repair at global route had not finished its first pass after four minutes, so
-# the pass goes on after 3 iterations without that repair. Detailed routing then found 55,899 violations 30% into its
-# first iteration after 12 minutes, so it stops after that iteration (end iteration 0), leaving the misses to sign-off
-$(TOP)/%: export GRT_CONGESTION_ITERATIONS := 3
+# The global router's congestion iterations slowed from about a minute each to over twenty after the fifteenth, while
+# five left 412 overflows (392 on M6) on the placed top with the OR bus in links, so the top stops after five and
+# leaves the rest to the detailed router. M6 and M7 keep their full capacity, see flow/common/route.tcl. The detailed
+# router stops after 20 iterations at most, so that a route that does not converge still reaches GDS and sign-off
+$(TOP)/%: export GRT_CONGESTION_ITERATIONS := 5
+$(TOP)/%: export GRT_UPPER_LAYERS := M6-M7
+# The routed top of run top-route-2 leaves repair at global route out: without congestion allowed, the incremental
+# route after it had not ended after 25 minutes. With it allowed, a later run of the stage ended in 35 minutes, with
+# setup at -67.1 ps and hold at -4.9 ps at global route, too late for this pass's detailed routing
 $(TOP)/%: export GRT_REPAIR := 0
-$(TOP)/%: export DRT_END_ITERATION := 0
+$(TOP)/%: export DRT_END_ITERATION := 19
 # and the clock-slew change goes on where a threshold swap cannot bring a clock pin under the limit on that route
 $(TOP)/%: export ECO_ALLOW_REMAINING := 1
 

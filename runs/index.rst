@@ -207,6 +207,50 @@ without fill, taps or macros.
      - see record
      - 7,344.9
      - top-signoff-1
+   * - top-place-8
+     - top
+     - the OR bus in links before 5f4a2b9
+     - placement
+     - -16.9
+     - -16.9
+     -
+     -
+     -
+     - 5,789.5 (placed)
+     - top-route-2
+   * - top-cts-2
+     - top
+     - the same, on top-place-8
+     - clock tree
+     - -58.1
+     - -96.4
+     - +7.1
+     -
+     -
+     - 5,789.5 (placed)
+     - top-route-2
+   * - top-place-9
+     - top
+     - 5f4a2b9
+     - placement
+     - -54.5
+     - -58.7
+     -
+     -
+     -
+     - 5,800.9 (placed)
+     - top-route-2
+   * - top-cts-3
+     - top
+     - 5f4a2b9, on top-place-9
+     - clock tree
+     - -102.1
+     - -326.0
+     - +3.8
+     -
+     -
+     - 5,800.9 (placed)
+     - top-route-2
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

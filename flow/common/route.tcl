@@ -27,6 +27,13 @@ foreach net [$block getNets] {
 # The platform's 25% derating left 2,000 overflows in the crowded band along the tile's pin edge and 15% left 9,
 # while the die as a whole used a third of its tracks, so the derating is cut to 10%
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.10
+
+# A level may take the derating off its upper layers (GRT_UPPER_LAYERS), where wires only pass over the macros
+# At the top, M6 and M7 over the tile rows carry no pin access, and the supply vias that block them are modelled
+# already. Two overflow iterations left 10,037 M6 overflows with the derating and 5,823 without
+if {[info exists ::env(GRT_UPPER_LAYERS)]} {
+  set_global_routing_layer_adjustment $::env(GRT_UPPER_LAYERS) 0.0
+}
 pin_access
 set grt_options [list -congestion_report_file $build/6_2_congestion.rpt -verbose]
 if {[info exists ::env(GRT_CONGESTION_ITERATIONS)]} {
@@ -47,7 +54,11 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   repair_timing -hold -hold_margin 10 -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/6_2_congestion_repair.rpt
+  set incremental_options [list -end_incremental -congestion_report_file $build/6_2_congestion_repair.rpt]
+  if {[info exists ::env(GRT_CONGESTION_ITERATIONS)]} {
+    lappend incremental_options -allow_congestion
+  }
+  global_route {*}$incremental_options
 }
 check_placement -verbose
 

@@ -14,11 +14,11 @@ records, hold results and keep the bin table.
 
 The design is **not signed off**. The transform tile is routed, streamed to
 GDS and signed off (SIGNOFF PASS, run tile-signoff-2). The top level has had
-its first, bounded pass through clock tree, routing (one detailed-routing
-iteration, 184,719 violations left) and GDS, and a whole sign-off run that
-fails (run top-signoff-1; see Status).
+a first, bounded pass through clock tree, routing and GDS with a whole
+sign-off run that fails (run top-signoff-1), and a second routing pass on
+the RTL of commit 5f4a2b9 (run top-route-2; see Status).
 
-![Top level after its first routing pass: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_final.png)
+![Top level after its first routing pass (run top-route-1): tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_final.png)
 
 ## Targets and measured results
 
@@ -28,14 +28,14 @@ Figures name the run that made them; run records are in `runs/`.
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
 | Clock, tile | 1.0 GHz at SS | +43.8 ps setup at SS, +5.5 ps hold at FF, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-2.rst` |
-| Clock, top | 1.0 GHz at SS | -58.6 ps placed; -528.2 ps setup at SS and -109.7 ps hold at FF after one detailed-routing iteration, 742 setup endpoints missing | `runs/top-place-3.rst`, `runs/top-signoff-1.rst` |
+| Clock, top | 1.0 GHz at SS | -54.5 ps placed and -102.1 ps after the tree (run top-place-9, top-cts-3), -112.3 ps setup and -44.4 ps hold at global route before repair; -528.2 ps setup and -109.7 ps hold on the first, bounded route | `runs/top-route-2.rst`, `runs/top-signoff-1.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 13.5% placed | `runs/tile-route-2.rst`, `runs/top-place-2.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit f1ffd83 |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit f1ffd83 |
-| Clock insertion and skew | at most 595 ps and 100 ps | 489.2 ps at the latest register and 73.7 ps of skew at SS after the top's tree, estimated wires; not measured on the routed top | `runs/top-route-1.rst` |
+| Clock insertion and skew | at most 595 ps and 100 ps | 515.9 ps at the latest register and 86.3 ps of skew at SS after the top's tree (run top-cts-3), estimated wires; not measured on the routed top | `runs/top-route-2.rst` |
 | Static IR drop | 3% per rail (tile 1%) | tile passed in sign-off's ir check; top not measured yet | `runs/tile-signoff-2.rst` |
 
 ## Test command
@@ -80,7 +80,14 @@ Closed:
   coverage; mutants caught above their bars.
 - RTL frozen at commit fd52247 (design plan, RTL freeze). Outline at the
   freeze: 574.992 x 282.420 um, 162,389 um2, 2.04:1, with every channel
-  between macros at most 12 um.
+  between macros at most 12 um. Two top-level changes since, each with its
+  reason in the plan's RTL freeze section (commit 5f4a2b9): the result OR bus
+  runs as one chain of links a side, and each tile has its own reset
+  synchronizer.
+- The synthesized top's gate-level simulation passes all 11 runs since
+  5f4a2b9 (`signoff --only gatesim`; the final netlist was not simulated).
+- Global routing of the top down to 412 overflows (392 on M6) in five
+  iterations, from 92,730 in the first pass (`runs/top-route-2.rst`).
 - `TILE_COUNT` set to 12 from the placed cell counts.
 - Transform tile through every stage: scan (4 chains of 973 flops), clock
   tree (235.7 ps insertion at SS with the tile's own port driver), routing
@@ -109,27 +116,28 @@ Open, with what was measured:
   route globally to no overflow (most of it over the tile rows on M6), then
   repair and route in detail to convergence.
 - Six of the top's sign-off items (equiv, rtl, structure, crossings,
-  power, ir) could not run: the hand-built clock tree named buffers and
-  their nets alike, which the final netlist cannot hold. The script now
-  names them apart; the tree has not been built again.
-- The top's gate-level simulation of its synthesized netlist fails in all
-  eleven runs on the tile's own assertion ("multiplier booked twice");
-  the cause is not yet found.
+  power, ir) could not run in run top-signoff-1: the hand-built clock tree
+  named buffers and their nets alike. The rebuilt tree of run top-cts-3 has
+  no such clash; sign-off has not run on the new layout.
+- The second routing pass (run top-route-2) left repair at global route
+  out. A run of that stage with repair and congestion allowed on the
+  incremental route ended in 35 minutes at -67.1 ps setup and -4.9 ps hold,
+  too late to be routed in detail in this pass.
+- The worst top paths after the tree run from `ring_out_ready` into the
+  enable of the east ring buffer's clock gate (-102.1 ps): its registers
+  stand at the east edge, the logic of its enable in the centre block.
 - The ring's edge registers and reset copies stand where the placer puts
   them; fences and moves to hold them at their pins did not converge
-  (`runs/top-place-3.rst`), and ``ring_out_valid`` misses by 98.8 ps at SS.
+  (`runs/top-place-3.rst`), and `ring_out_valid` misses by 54.5 ps at
+  placement (run top-place-9) and by 98.8 ps at SS on the first route.
 - Flat timing across the hierarchy, the DR-9 check of two abutted copies,
   `make check-targets` and `make scan-shift` on the final netlists, and
   `make signoff` end to end have not run in this state.
-- The top's placement used for routing (top-place-4) was made with the
-  tile's views from before its clock-slew change; a rebuild of the
-  placement from the committed files (top-place-7) comes out different
-  (-85.2 ps placed).
 - The top holds 48,966 cells after its clock tree against its planned
   16,000 and its sign-off setting of 32,000; the tile 26,648 routed against
   23,000.
-- The ten reset synchronizer flops are not scan flops, since they need an
-  asynchronous clear that no ASAP7 scan flop has.
+- The 34 reset synchronizer flops (17 synchronizers) are not scan flops,
+  since they need an asynchronous clear that no ASAP7 scan flop has.
 - Two mutants survive at the top (`fp32_mul.sv:251` in the quantize
   multiply, `scene_setup.sv:449`); both were shown by reasoning to change no
   port in any cycle, and the tool left them undecided.
