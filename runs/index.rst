@@ -251,6 +251,17 @@ without fill, taps or macros.
      -
      - 5,800.9 (placed)
      - top-route-2
+   * - top-route-2
+     - top
+     - 5f4a2b9 (flow: the commit that adds its record), on top-cts-3
+     - global route; detailed route stopped in its 15th iteration
+     - -112.3 (global route)
+     - -2,296.8 (global route)
+     - -44.4 (global route)
+     - 412 (global route)
+     - 289 router violations after iteration 13
+     - 5,800.9 (placed)
+     - top-route-2
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

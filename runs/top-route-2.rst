@@ -151,3 +151,37 @@ same database without repair (``GRT_REPAIR`` = 0). A later run of the stage
 with congestion allowed on the incremental route (``flow/common/route.tcl``)
 ended in 35 minutes, with setup at -67.1 ps at SS and hold at -4.9 ps at FF
 at global route, but too late to be routed in detail in this pass.
+
+Detailed routing
+----------------
+
+The detailed router ran from the globally routed database without repair,
+on fourteen threads, with at most 20 iterations (``DRT_END_ITERATION`` =
+19). Its violation count after each iteration (``DRT-0199``)::
+
+  iteration      0       1      2      3      4      5      6
+  violations 33,902  10,308  8,770  3,629  2,574  2,097  1,687
+
+  iteration      7       8      9     10     11     12     13
+  violations  1,518   1,244  1,051    761    523    389    289
+
+against 184,719 violations after the single iteration of the first pass.
+The first iteration took about 19 minutes and the later ones 5 to 14 each.
+The run was stopped in its 15th iteration, with the count still falling by
+about a quarter an iteration, before it wrote its database. The routed top,
+its clock-slew change, final database, GDS, layout picture and a sign-off
+run of this pass therefore do not exist yet. The
+picture in the README is still that of run top-route-1.
+
+Not done in this pass
+---------------------
+
+- Detailed routing to its end, the clock-slew change, final, GDS and a
+  whole sign-off run of the top on the RTL of 5f4a2b9.
+- Repair at global route before detailed routing, which the later run of
+  the stage showed to end in 35 minutes.
+- The ring's east clock-gate enable (-102.1 ps after the tree) and
+  ``ring_out_valid`` (-54.5 ps placed), which need the ring's edge logic
+  beside its pins.
+- Flat timing, ``make check-targets`` and ``make scan-shift`` on final
+  netlists, and ``make signoff`` end to end.

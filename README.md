@@ -119,7 +119,11 @@ Open, with what was measured:
   power, ir) could not run in run top-signoff-1: the hand-built clock tree
   named buffers and their nets alike. The rebuilt tree of run top-cts-3 has
   no such clash; sign-off has not run on the new layout.
-- The second routing pass (run top-route-2) left repair at global route
+- The second routing pass (run top-route-2) did not finish: its detailed
+  route fell from 33,902 violations after the first iteration to 289 after
+  the 14th, and the run was stopped in the 15th, before the routed
+  database was written. So the new layout has no GDS, picture or sign-off run yet.
+- The second routing pass left repair at global route
   out. A run of that stage with repair and congestion allowed on the
   incremental route ended in 35 minutes at -67.1 ps setup and -4.9 ps hold,
   too late to be routed in detail in this pass.
