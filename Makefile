@@ -132,10 +132,8 @@ $(TOP)/%: export SCAN_CHAINS := clk {$(TOP_CLK_CHAINS)} pclk {$(TOP_PCLK_CHAIN)}
 # router stops after 20 iterations at most, so that a route that does not converge still reaches GDS and sign-off
 $(TOP)/%: export GRT_CONGESTION_ITERATIONS := 5
 $(TOP)/%: export GRT_UPPER_LAYERS := M6-M7
-# The routed top of run top-route-2 leaves repair at global route out: without congestion allowed, the incremental
-# route after it had not ended after 25 minutes. With it allowed, a later run of the stage ended in 35 minutes, with
-# setup at -67.1 ps and hold at -4.9 ps at global route, too late for this pass's detailed routing
-$(TOP)/%: export GRT_REPAIR := 0
+# Repair at global route runs at the top as at the tile: its incremental route after repair allows congestion (see
+# flow/common/route.tcl), without which it had not ended after 25 minutes; with it, the stage ended in 35 minutes
 $(TOP)/%: export DRT_END_ITERATION := 19
 # and the clock-slew change goes on where a threshold swap cannot bring a clock pin under the limit on that route
 $(TOP)/%: export ECO_ALLOW_REMAINING := 1
