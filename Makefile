@@ -128,14 +128,17 @@ $(TOP)/%: export ROUTABILITY_DRIVEN := 1
 $(TOP)/%: export SCAN_CHAINS := clk {$(TOP_CLK_CHAINS)} pclk {$(TOP_PCLK_CHAIN)}
 # The global router's congestion iterations slowed from about a minute each to over twenty after the fifteenth, while
 # five left 412 overflows (392 on M6) on the placed top with the OR bus in links, so the top stops after five and
-# leaves the rest to the detailed router. M6 and M7 keep their full capacity, see flow/common/route.tcl. The detailed
-# router stops after 20 iterations at most, so that a route that does not converge still reaches GDS and sign-off
+# leaves the rest to the detailed router. M6 and M7 keep their full capacity, see flow/common/route.tcl
 $(TOP)/%: export GRT_CONGESTION_ITERATIONS := 5
-$(TOP)/%: export GRT_UPPER_LAYERS := M6-M7
+TOP_GRT_UPPER_LAYERS := M6-M7
+$(TOP)/%: export GRT_UPPER_LAYERS := $(TOP_GRT_UPPER_LAYERS)
 # Repair at global route runs at the top as at the tile: its incremental route after repair allows congestion (see
 # flow/common/route.tcl), without which it had not ended after 25 minutes; with it, the stage ended in 35 minutes
+# The detailed router's iterations are bounded, in the routing stage and in the ring trial, so that a route that does
+# not converge still reaches GDS and sign-off
 $(TOP)/%: export DRT_END_ITERATION := 19
-# and the clock-slew change goes on where a threshold swap cannot bring a clock pin under the limit on that route
+$(TOP)/%: export RING_ECO_END_ITERATION := 1
+# The clock-slew change goes on where a threshold swap cannot bring a clock pin under the limit on that route
 $(TOP)/%: export ECO_ALLOW_REMAINING := 1
 
 top-floorplan: $(TOP)/2_floorplan.odb

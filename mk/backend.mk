@@ -17,7 +17,7 @@ klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(3)"
 endef
 
 .PHONY: tile-cts tile-route tile-final tile-views-final
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final top-ring-trial
 
 # ---------------------------------------------------------------------------
 # Transform tile
@@ -73,9 +73,18 @@ $(TOP)/6_2_grt.odb: $(TOP)/6_1_cts.odb flow/common/route.tcl
 $(TOP)/6_2_route.odb: $(TOP)/6_2_grt.odb flow/common/detail_route.tcl
 	$(call backend_openroad,14) flow/common/detail_route.tcl 2>&1 | tee $(TOP)/6_2_route.log
 
-$(TOP)/6_3_eco.odb: $(TOP)/6_2_route.odb flow/common/eco.tcl
+# The top takes threshold swaps for its last setup and hold misses after the clock-slew change, on its extracted wires
+$(TOP)/6_3_eco.odb: $(TOP)/6_2_route.odb flow/common/eco.tcl flow/common/eco_timing.tcl
 	ECO_PHASE=find CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee $(TOP)/6_3_eco.log
 	ECO_PHASE=apply CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee -a $(TOP)/6_3_eco.log
+	ECO_PHASE=decide $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_3_eco.log
+	ECO_PHASE=apply $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_3_eco.log
+
+# Move the east ring gate's enable logic to its gate on the routed top, see flow/buru_tlas/ring_eco.tcl
+# This stage is a trial that the clock-slew change does not read yet (ECO_SOURCE names the database it reads)
+top-ring-trial: $(TOP)/6_2_ring.odb
+$(TOP)/6_2_ring.odb: $(TOP)/6_2_route.odb flow/buru_tlas/ring_eco.tcl
+	$(call backend_openroad,8) flow/buru_tlas/ring_eco.tcl 2>&1 | tee $(TOP)/6_2_ring.log
 
 $(TOP)/6_final.odb: $(TOP)/6_3_eco.odb flow/common/finish.tcl
 	$(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log

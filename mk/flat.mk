@@ -66,7 +66,7 @@ check-targets:
 	  $(TIMING_OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(TIMING)/check_targets.log
 
 # Count the top's tracks by region at global route, on its routed database or else a globally routed copy of the placed one
-# The layer adjustment is the one that the flow's routing script sets
+# The layer adjustments are the ones that the flow's routing script sets at the top
 TRACK_OUT ?= $(TIMING)/track_budget
 TRACK_SOURCE = $(firstword $(wildcard $(TOP)/6_2_route.odb) $(TOP)/5_place.odb)
 TRACK_ADJUSTMENT ?= $(shell sed -n 's/^set_global_routing_layer_adjustment .* \([0-9.]*\)$$/\1/p' flow/common/route.tcl)
@@ -75,6 +75,7 @@ TRACK_PICTURE ?= runs/pictures/buru_tlas_congestion.png
 track-budget: export ROUTING_LAYERS := M2-M7
 track-budget: export TRACK_ADJUSTMENT := $(TRACK_ADJUSTMENT)
 track-budget: export TRACK_ITERATIONS := $(TRACK_ITERATIONS)
+track-budget: export GRT_UPPER_LAYERS := $(TOP_GRT_UPPER_LAYERS)
 track-budget:
 	mkdir -p $(TRACK_OUT)
 	test -f $(TRACK_SOURCE)

@@ -183,3 +183,105 @@ M6 capacity over the rows. The spine then has to be checked again, since part
 of its load is likely to be wires that found no room on M6 over the rows.
 The full run with 50 iterations, the detailed route and the clock nets that
 the tree will add are not counted yet.
+
+On the globally routed top of run top-route-3
+---------------------------------------------
+
+The same count was made on the top's globally routed database of run
+top-route-3 (RTL of commit 5f4a2b9, after the clock tree and the repair at
+global route), which holds its global route, so the script only routed it a
+second time without signal nets::
+
+  make track-budget TRACK_SOURCE=build/buru_tlas/6_2_grt.odb \
+    TRACK_OUT=build/timing/track_budget TRACK_PICTURE=build/timing/track_budget/buru_tlas_congestion.png
+
+That route keeps the full capacity of M6 and M7 (no layer adjustment
+there) and ran five congestion iterations, which left 412 overflows, 392 of
+them on M6, before repair. The script applies the same adjustments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region and layer
+     - Tracks
+     - Lost
+     - Free
+     - Wires (mean)
+     - Use of free
+     - Wires (peak)
+     - Overflow
+   * - North row, M6
+     - 1,407
+     - 189
+     - 1,218
+     - 256
+     - 21%
+     - 334
+     - 296
+   * - North row, M7 over one tile
+     - 1,094
+     - 384
+     - 710
+     - 28
+     - 4%
+     - 230
+     - 0
+   * - Spine, M2
+     - 614
+     - 192
+     - 422
+     - 297
+     - 70%
+     - 395
+     - 6
+   * - Spine, M4
+     - 498
+     - 100
+     - 398
+     - 286
+     - 72%
+     - 379
+     - 6
+   * - Spine, M6
+     - 374
+     - 15
+     - 359
+     - 196
+     - 55%
+     - 324
+     - 27
+   * - Spine, M7 over one tile
+     - 1,094
+     - 382
+     - 712
+     - 34
+     - 5%
+     - 316
+     - 0
+   * - South row, M6
+     - 1,417
+     - 190
+     - 1,227
+     - 77
+     - 6%
+     - 253
+     - 86
+   * - Centre block, M6
+     - 3,291
+     - 120
+     - 3,171
+     - 749
+     - 24%
+     - 971
+     - 18
+
+.. image:: pictures/buru_tlas_congestion_route3.png
+
+With the result OR bus in links, the spine's M2 and M4 fell from 389 and 357
+wires to 297 and 286, and the north row's M6 from 339 to 256. The database
+holds the route after repair, whose incremental pass ended with congestion,
+so the overflow here (427 on M6 over the regions) is not the 392 of the route
+before repair. Most of it lies on M6 in the north row, where the record of
+run top-route-2 found the overflowing GCells under the M8 stripes, whose
+supply vias down to the tiles' M5 straps leave no M6 track, carrying the
+ring's data to the east ring registers.

@@ -41,6 +41,9 @@ if {[routed $grid]} {
     }
   }
   set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(TRACK_ADJUSTMENT)
+  if {[info exists ::env(GRT_UPPER_LAYERS)]} {
+    set_global_routing_layer_adjustment $::env(GRT_UPPER_LAYERS) 0.0
+  }
   pin_access
   set iterations {}
   if {[info exists ::env(TRACK_ITERATIONS)] && $::env(TRACK_ITERATIONS) ne ""} {
@@ -98,5 +101,8 @@ puts "track budget: routing again without signal nets"
 set top_layer [lindex [split $::env(ROUTING_LAYERS) -] end]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(TRACK_ADJUSTMENT)
+if {[info exists ::env(GRT_UPPER_LAYERS)]} {
+  set_global_routing_layer_adjustment $::env(GRT_UPPER_LAYERS) 0.0
+}
 global_route -allow_congestion
 dump_gcells $work/gcells_blocked.csv

@@ -15,7 +15,11 @@
 # hundreds of nets without guides and crashed.
 
 source flow/common/setup.tcl
-load_stage $build/6_2_route.odb
+set source_db $build/6_2_route.odb
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source_db $::env(ECO_SOURCE)
+}
+load_stage $source_db
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
 set block [ord::get_db_block]
