@@ -262,6 +262,28 @@ without fill, taps or macros.
      - 289 router violations after iteration 13
      - 5,800.9 (placed)
      - top-route-2
+   * - top-route-3
+     - top
+     - 5f4a2b9 (flow: the commit that adds its record), on top-cts-3
+     - final and GDS, after 20 detailed-routing iterations and threshold swaps
+     - -31.1
+     - -238.8
+     - -39.1
+     - 412 (global route, before repair)
+     - 243 router violations
+     - 7,065.4 (routed)
+     - top-route-3
+   * - top-signoff-2
+     - top
+     - 5f4a2b9, on top-route-3
+     - whole sign-off run, SIGNOFF FAIL
+     - -45.0
+     -
+     - -29.1
+     -
+     - 243 router markers; V6.S and M6.W.2 over the die
+     - 7,065.4
+     - top-signoff-2
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

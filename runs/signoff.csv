@@ -1,19 +1,20 @@
 name,figure,value
 buru_tlas,bench_sustained_cycles,20000
 buru_tlas,bench_sustained_instances,20000
-buru_tlas,cell_area_um2,7344.91
+buru_tlas,cell_area_um2,7065.44
 buru_tlas,core_area_um2,158704
 buru_tlas,die_area_um2,162389
-buru_tlas,excepted_endpoints,2500
+buru_tlas,excepted_endpoints,2642
 buru_tlas,exceptions,11
-buru_tlas,hold_slack_ns,-0.109696
+buru_tlas,hold_slack_ns,-0.029093
 buru_tlas,max_delays_ns,16
 buru_tlas,period_ns,1
-buru_tlas,setup_slack_ns,-0.528169
+buru_tlas,power_mw,304.83
+buru_tlas,setup_slack_ns,-0.045012
 buru_tlas,sustained_instances_per_cycle,1
-buru_tlas,synth_cells,30109
-buru_tlas,timed_endpoints,53795
-buru_tlas,wire_length_um,2.27774e+06
+buru_tlas,synth_cells,31662
+buru_tlas,timed_endpoints,53543
+buru_tlas,wire_length_um,1.4403e+06
 xform_tile,bench_sustained_cycles,20000
 xform_tile,bench_sustained_instances,20000
 xform_tile,cell_area_um2,3861.92

@@ -55,6 +55,38 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# Crossings between the core clock and the APB clock
+# The resets are asserted at once and released through each domain's own two-stage synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset, released through the pclk reset synchronizer (Buru-TLAS design plan, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, released through the core, edge and tile reset synchronizers (Buru-TLAS design plan, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.cfg_valid", "u_apb_regs.request", "u_apb_regs.status_acknowledge", "u_apb_regs.status_request"]
+reason = "four-phase handshake levels of the configuration and status transfers, each through a two-stage bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.commit_scene", "u_apb_regs.commit_enable", "u_apb_regs.commit_cluster"]
+to = ["u_apb_regs.cfg_scene", "u_apb_regs.cfg_enable", "u_apb_regs.cfg_cluster"]
+reason = "committed set, loaded only while no transfer is open and a cycle before request rises, and taken by the core copy on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_hold"]
+to = ["u_apb_regs.status"]
+reason = "status, held a cycle before status_request rises and until it falls, taken on the synchronized request"
+
 [[mode]]
 name = "func"
 sdc = ["flow/buru_tlas/func.sdc"]

@@ -13,12 +13,12 @@ records, hold results and keep the bin table.
 ![Routed transform tile, cells coloured by threshold voltage (SLVT red, LVT orange, RVT blue), M5 straps and spine-edge pins in green](runs/pictures/xform_tile_6_final.png)
 
 The design is **not signed off**. The transform tile is routed, streamed to
-GDS and signed off (SIGNOFF PASS, run tile-signoff-2). The top level has had
-a first, bounded pass through clock tree, routing and GDS with a whole
-sign-off run that fails (run top-signoff-1), and a second routing pass on
-the RTL of commit 5f4a2b9 (run top-route-2; see Status).
+GDS and signed off (SIGNOFF PASS, run tile-signoff-2). The top level, on the
+RTL of commit 5f4a2b9, is routed with 243 router violations left, streamed to
+GDS and has had a whole sign-off run, which fails (runs top-route-3 and
+top-signoff-2; see Status).
 
-![Top level after its first routing pass (run top-route-1): tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_final.png)
+![Routed top level (run top-route-3): tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_final.png)
 
 ## Targets and measured results
 
@@ -28,15 +28,15 @@ Figures name the run that made them; run records are in `runs/`.
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
 | Clock, tile | 1.0 GHz at SS | +43.8 ps setup at SS, +5.5 ps hold at FF, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-2.rst` |
-| Clock, top | 1.0 GHz at SS | -54.5 ps placed and -102.1 ps after the tree (run top-place-9, top-cts-3), -112.3 ps setup and -44.4 ps hold at global route before repair; -528.2 ps setup and -109.7 ps hold on the first, bounded route | `runs/top-route-2.rst`, `runs/top-signoff-1.rst` |
-| SLVT share | at most 32% of cells | tile 27.2% routed, top 13.5% placed | `runs/tile-route-2.rst`, `runs/top-place-2.rst` |
+| Clock, top | 1.0 GHz at SS | -45.0 ps setup at SS on 84 endpoints and -29.1 ps hold at FF on 44, routed and extracted | `runs/top-signoff-2.rst` |
+| SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit f1ffd83 |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit f1ffd83 |
-| Clock insertion and skew | at most 595 ps and 100 ps | 515.9 ps at the latest register and 86.3 ps of skew at SS after the top's tree (run top-cts-3), estimated wires; not measured on the routed top | `runs/top-route-2.rst` |
-| Static IR drop | 3% per rail (tile 1%) | tile passed in sign-off's ir check; top not measured yet | `runs/tile-signoff-2.rst` |
+| Clock insertion and skew | at most 595 ps and 100 ps | 646.6 ps at the latest register and 269.5 ps of skew at SS, 192.8 ps of skew at FF, in flat timing of the routed top with its tiles | `runs/top-signoff-2.rst` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 4.72% on VDD and 2.48% on VSS | `runs/tile-signoff-2.rst`, `runs/top-signoff-2.rst` |
 
 ## Test command
 
@@ -84,10 +84,6 @@ Closed:
   reason in the plan's RTL freeze section (commit 5f4a2b9): the result OR bus
   runs as one chain of links a side, and each tile has its own reset
   synchronizer.
-- The synthesized top's gate-level simulation passes all 11 runs since
-  5f4a2b9 (`signoff --only gatesim`; the final netlist was not simulated).
-- Global routing of the top down to 412 overflows (392 on M6) in five
-  iterations, from 92,730 in the first pass (`runs/top-route-2.rst`).
 - `TILE_COUNT` set to 12 from the placed cell counts.
 - Transform tile through every stage: scan (4 chains of 973 flops), clock
   tree (235.7 ps insertion at SS with the tile's own port driver), routing
@@ -95,51 +91,70 @@ Closed:
   database, GDS, abstract and one timing view a corner, and a whole
   `signoff run` with SIGNOFF PASS (`runs/tile-route-2.rst`,
   `runs/tile-signoff-2.rst`, figures in `runs/signoff.csv`).
-- Top level through a first, bounded pass: hand-built clock tree, routing
-  on M2 to M7, GDS with the tile's GDS, and a whole `signoff run`, which
-  fails (`runs/top-route-1.rst`, `runs/top-signoff-1.rst`).
+- Top level on the RTL of 5f4a2b9 through every stage: hand-built clock
+  tree, global routing with repair (412 overflows left before repair),
+  20 detailed-routing iterations, the clock-slew change, threshold swaps
+  for the last setup and hold misses, GDS with the tile's GDS, and a whole
+  `signoff run` (`runs/top-route-3.rst`, `runs/top-signoff-2.rst`). In that
+  run the gate-level simulation, equivalence, structure, power and
+  parasitics items pass. Crossings failed for want of `[[crossing]]`
+  entries; with the five entries added, `signoff run --only crossings`
+  passes on the same layout.
 - Top floorplan within the 12 um channel limit, laid on the supply lattice,
   with no supply shape in the M7 crossbar stripes and a drop from M8 on
   every macro strap (`runs/top-place-3.rst`).
-- Scan chains stitched at both levels, flushed end to end by
-  `make scan-shift` on the placed netlists.
+- Track budget of the spine and tile rows on the top's repaired global
+  route (`runs/track_budget.rst`).
 - Four-state simulation in Icarus: no control output unknown after reset
-  (`scripts/fourstate.sh`).
-
+  (`scripts/fourstate.sh`, run again in this state).
+- Scan shift on sign-off's final netlists: every chain of both levels
+  flushed (tile 4 chains of 973 flops, top 56 chains through the tiles),
+  `make signoff-scan-shift`.
 Open, with what was measured:
-- The top fails sign-off (run top-signoff-1, `runs/top-signoff-1.rst`,
-  every failing item in `signoff/pending`). Its routing pass was bounded to
-  finish in time: three global-routing overflow iterations (92,730
-  overflows left, 80,268 of them on M6), no repair at global route, one
-  detailed-routing iteration. The layout therefore holds router violations,
-  shorts, slew and capacitance misses and setup and hold misses. Next:
-  route globally to no overflow (most of it over the tile rows on M6), then
-  repair and route in detail to convergence.
-- Six of the top's sign-off items (equiv, rtl, structure, crossings,
-  power, ir) could not run in run top-signoff-1: the hand-built clock tree
-  named buffers and their nets alike. The rebuilt tree of run top-cts-3 has
-  no such clash; sign-off has not run on the new layout.
-- The second routing pass (run top-route-2) did not finish: its detailed
-  route fell from 33,902 violations after the first iteration to 289 after
-  the 14th, and the run was stopped in the 15th, before the routed
-  database was written. So the new layout has no GDS, picture or sign-off run yet.
-- The second routing pass left repair at global route
-  out. A run of that stage with repair and congestion allowed on the
-  incremental route ended in 35 minutes at -67.1 ps setup and -4.9 ps hold,
-  too late to be routed in detail in this pass.
-- The worst top paths after the tree run from `ring_out_ready` into the
-  enable of the east ring buffer's clock gate (-102.1 ps): its registers
-  stand at the east edge, the logic of its enable in the centre block.
-- The ring's edge registers and reset copies stand where the placer puts
-  them; fences and moves to hold them at their pins did not converge
-  (`runs/top-place-3.rst`), and `ring_out_valid` misses by 54.5 ps at
-  placement (run top-place-9) and by 98.8 ps at SS on the first route.
-- Flat timing across the hierarchy, the DR-9 check of two abutted copies,
-  `make check-targets` and `make scan-shift` on the final netlists, and
-  `make signoff` end to end have not run in this state.
-- The top holds 48,966 cells after its clock tree against its planned
-  16,000 and its sign-off setting of 32,000; the tile 26,648 routed against
-  23,000.
+- The top fails sign-off (run top-signoff-2, every failing item in
+  `signoff/pending`): setup -45.0 ps at SS on 84 endpoints, hold -29.1 ps
+  at FF on 44, 766 slew misses at SS, clock slew up to 129.9 ps at TT on 91
+  pins against 60, port register skew up to 68.1 ps against 50, static IR
+  drop 4.72% on VDD against the top's 2%, 13 shorts, the router's 243
+  markers, and 77,429 V6 spacing and 1,294 M6 width markers that sign-off
+  puts down to the supply grid's via arrays (the grid gives its M5 to M8
+  connections no cut pitch). Its `levels` item fails because the tile's
+  sign-off report predates commit 5f4a2b9, though the tile did not change.
+- The detailed router left 243 violations after 20 iterations, all in one
+  window of the spine just west of the centre block (x = 181.7 to 225.1 um,
+  y = 168.2 to 181.7 um), where the dispatcher's broadcast registers, the
+  west result bus and a clock trunk meet. Its last eight iterations took 20
+  to 38 minutes each on one thread. The next pass needs less cell density
+  there before routing.
+- The remaining hold misses need inserted delay on the routed top, which
+  the threshold swaps cannot give, and the clock pins over the slew limit
+  need stronger tree branches than a threshold swap gives.
+- The ring gate trial (`make top-ring-trial`), which moves the east ring
+  gate's enable logic to its gate, took that enable from -67.1 to +271.8 ps
+  at global route, but its detailed route on the routed top was killed for
+  lack of memory beside the sign-off run, so it is not in the final
+  database.
+- `ring_out_valid` misses by 54.5 ps at placement (run top-place-9), which
+  stays the `top_place_setup` pending row.
+- Flat timing across the hierarchy on sign-off's final netlists and
+  parasitics (`make signoff-flat-timing`, `build/timing/flat/`) fails:
+  setup -147.4 ps at SS (`rsp_data` into `u_stage`, against -45.0 ps in
+  sign-off's own timing of the same path, a difference not yet explained),
+  hold -53.8 ps at SS and -42.3 ps at FF, insertion 646.6 ps at SS against
+  595, and skew 269.5 ps at SS and 192.8 ps at FF against 100. The tile
+  registers' clock arrives 111 ps after the top registers' on average at SS
+  (596.8 against 485.7 ps): the top's tree delivers the tile clock pins at
+  387.0 ps where about 276 ps would balance them, so its allowance for the
+  tile's insertion falls short.
+- `make signoff-check-targets` on the final databases fails on the two
+  clock targets above and passes the rest: tile utilization 59.4% placed,
+  SLVT 27.2% (tile) and 17.6% (top), a third of M7 free with no wire or
+  supply in its stripes, all 258 ring pin pairs matched, channels at most
+  9.950 um, die aspect 2.04.
+- `make signoff` end to end (both levels from a clean checkout) has not run
+  in this state; the top's stages ran one at a time from its clock tree.
+- The top holds 47,474 cells after routing against its planned 16,000 and
+  its sign-off setting of 32,000; the tile 26,648 routed against 23,000.
 - The 34 reset synchronizer flops (17 synchronizers) are not scan flops,
   since they need an asynchronous clear that no ASAP7 scan flop has.
 - Two mutants survive at the top (`fp32_mul.sv:251` in the quantize
