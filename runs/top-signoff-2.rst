@@ -142,8 +142,10 @@ parasitics pass, and their rows were taken out of ``signoff/pending``.
 older than commit 5f4a2b9, which changed ``rtl/buru_tlas.sv`` and
 ``rtl/collect.sv`` in the design's file list. The tile's RTL and layout did
 not change. A new tile run was started and stopped again, since it empties
-``build/signoff/xform_tile``, which the scan shift and flat timing read; it
-has not been run again.
+``build/signoff/xform_tile``, which the scan shift and flat timing read.
+After those checks the tile ran again (``make signoff-xform_tile``,
+SIGNOFF PASS, 26 passed), and ``signoff run --only levels`` on the top then
+failed only on its pending row, which was taken out.
 
 ``crossings`` found 243 crossings with no ``[[crossing]]`` entry: the
 top's configuration had none. Five entries were added from the drafts that
@@ -225,7 +227,6 @@ did not run.
 Not done
 --------
 
-- A new tile sign-off run for ``levels``.
 - Tracing the difference between flat and sign-off setup on the
   ``rsp_data`` inputs, and the top tree's allowance for the tile's
   insertion.

@@ -118,8 +118,9 @@ Open, with what was measured:
   drop 4.72% on VDD against the top's 2%, 13 shorts, the router's 243
   markers, and 77,429 V6 spacing and 1,294 M6 width markers that sign-off
   puts down to the supply grid's via arrays (the grid gives its M5 to M8
-  connections no cut pitch). Its `levels` item fails because the tile's
-  sign-off report predates commit 5f4a2b9, though the tile did not change.
+  connections no cut pitch). Its `levels` item failed because the tile's
+  sign-off report predated commit 5f4a2b9; the tile signed off again after
+  the run (SIGNOFF PASS) and `--only levels` then passes.
 - The detailed router left 243 violations after 20 iterations, all in one
   window of the spine just west of the centre block (x = 181.7 to 225.1 um,
   y = 168.2 to 181.7 um), where the dispatcher's broadcast registers, the
