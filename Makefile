@@ -32,13 +32,20 @@ LEVEL_SETTINGS := LEVEL DESIGN_NAME MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_TT MACRO
   ROUTABILITY_DRIVEN SCAN_CHAINS SYNTH_DONT_USE NUM_CORES
 TOP_SETTINGS := $(LEVEL_SETTINGS) TILE_COUNT GRT_CONGESTION_ITERATIONS GRT_UPPER_LAYERS GRT_SLEW_MARGIN GRT_HOLD_MARGIN \
   DRT_END_ITERATION RING_ECO_END_ITERATION ECO_ALLOW_REMAINING
+# The routing and ECO stages read these settings from the environment. A shell's own values never reach a stage: each
+# level exports what it sets, and the stages from global route on count them in their signatures at both levels
+ROUTE_SETTINGS := GRT_CONGESTION_ITERATIONS GRT_UPPER_LAYERS GRT_SLEW_MARGIN GRT_HOLD_MARGIN GRT_REPAIR \
+  DRT_END_ITERATION RING_ECO_END_ITERATION ECO_ALLOW_REMAINING ECO_HOLD_MARGIN
+unexport $(ROUTE_SETTINGS) ECO_PHASE ECO_SOURCE ECO_HOLD_PHASE ECO_HOLD_SOURCE ECO_TIMING_SOURCE ECO_TIMING_SPEF \
+  ECO_TIMING_ESTIMATE RING_ECO_SOURCE RING_ECO_ROUTE CORNERS VIEW_SOURCE
 
 .PHONY: FORCE
 FORCE:
 
+# A third argument names settings that count for that stage only
 define stage_signature
 $(1).sig: FORCE
-	+@python3 scripts/signature.py $$@ $(2) -- $$(foreach setting,$$(SIGNATURE_SETTINGS),$$(setting)=$$($$(setting)))
+	+@python3 scripts/signature.py $$@ $(2) -- $$(foreach setting,$$(SIGNATURE_SETTINGS) $(3),$$(setting)=$$($$(setting)))
 endef
 
 # Kit macro views
@@ -77,6 +84,17 @@ $(TILE)/%: export PLACE_DENSITY := 0.72
 $(TILE)/%: export ROUTABILITY_DRIVEN := 1
 $(TILE)/%: export SCAN_CHAINS := clk {0 1 2 3}
 $(TILE)/%: NUM_CORES := 4
+# The tile repairs hold at global route with a 25 ps margin, which also covers the 4 to 6 ps by which hold inside a
+# block reads worse in flat timing than alone; it keeps the script's defaults for the rest
+$(TILE)/%: export GRT_HOLD_MARGIN := 25
+$(TILE)/%: GRT_CONGESTION_ITERATIONS :=
+$(TILE)/%: GRT_UPPER_LAYERS :=
+$(TILE)/%: GRT_SLEW_MARGIN :=
+$(TILE)/%: GRT_REPAIR :=
+$(TILE)/%: DRT_END_ITERATION :=
+$(TILE)/%: RING_ECO_END_ITERATION :=
+$(TILE)/%: ECO_ALLOW_REMAINING :=
+$(TILE)/%: ECO_HOLD_MARGIN :=
 $(TILE)/%: SIGNATURE_SETTINGS := $(LEVEL_SETTINGS) TILE_VIEW_SOURCE
 
 $(eval $(call stage_signature,$(TILE)/1_synth,$(TILE_RTL) flow/xform_tile/config.mk $(TILE_SDC)))
@@ -174,6 +192,8 @@ $(TOP)/%: export DRT_END_ITERATION := 19
 $(TOP)/%: export RING_ECO_END_ITERATION := 1
 # The clock-slew change goes on where a threshold swap cannot bring a clock pin under the limit on that route
 $(TOP)/%: export ECO_ALLOW_REMAINING := 1
+$(TOP)/%: GRT_REPAIR :=
+$(TOP)/%: ECO_HOLD_MARGIN :=
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb

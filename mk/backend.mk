@@ -31,17 +31,17 @@ $(eval $(call stage_signature,$(TILE)/6_1_cts,flow/xform_tile/cts.tcl $(COMMON) 
 $(TILE)/6_1_cts.odb: $(TILE)/5_place.odb $(TILE)/6_1_cts.sig
 	$(call backend_openroad,8) flow/xform_tile/cts.tcl 2>&1 | tee $(TILE)/6_1_cts.log
 
-$(eval $(call stage_signature,$(TILE)/6_2_grt,flow/common/route.tcl $(COMMON) $(TILE_SDC)))
+$(eval $(call stage_signature,$(TILE)/6_2_grt,flow/common/route.tcl $(COMMON) $(TILE_SDC),$(ROUTE_SETTINGS)))
 $(TILE)/6_2_grt.odb: $(TILE)/6_1_cts.odb $(TILE)/6_2_grt.sig
 	$(call backend_openroad,8) flow/common/route.tcl 2>&1 | tee $(TILE)/6_2_grt.log
 
-$(eval $(call stage_signature,$(TILE)/6_2_route,flow/common/detail_route.tcl $(COMMON) $(TILE_SDC)))
+$(eval $(call stage_signature,$(TILE)/6_2_route,flow/common/detail_route.tcl $(COMMON) $(TILE_SDC),$(ROUTE_SETTINGS)))
 $(TILE)/6_2_route.odb: $(TILE)/6_2_grt.odb $(TILE)/6_2_route.sig
 	$(call backend_openroad,8) flow/common/detail_route.tcl 2>&1 | tee $(TILE)/6_2_route.log
 
 # Size up the clock drivers that the extracted wires put over the slew margin at the typical corner, where sign-off
 # limits clock slew
-$(eval $(call stage_signature,$(TILE)/6_3_eco,flow/common/eco.tcl $(COMMON) $(TILE_SDC)))
+$(eval $(call stage_signature,$(TILE)/6_3_eco,flow/common/eco.tcl $(COMMON) $(TILE_SDC),$(ROUTE_SETTINGS)))
 $(TILE)/6_3_eco.odb: $(TILE)/6_2_route.odb $(TILE)/6_3_eco.sig
 	ECO_PHASE=find CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee $(TILE)/6_3_eco.log
 	ECO_PHASE=apply CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee -a $(TILE)/6_3_eco.log
@@ -73,18 +73,18 @@ $(eval $(call stage_signature,$(TOP)/6_1_cts,flow/buru_tlas/cts.tcl flow/buru_tl
 $(TOP)/6_1_cts.odb: $(TOP)/5_place.odb $(TILE)/6_views.log $(TOP)/6_1_cts.sig
 	$(call backend_openroad,4) flow/buru_tlas/cts.tcl 2>&1 | tee $(TOP)/6_1_cts.log
 
-$(eval $(call stage_signature,$(TOP)/6_2_grt,flow/common/route.tcl $(COMMON) $(TOP_SDC)))
+$(eval $(call stage_signature,$(TOP)/6_2_grt,flow/buru_tlas/route.tcl flow/common/route.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
 $(TOP)/6_2_grt.odb: $(TOP)/6_1_cts.odb $(TOP)/6_2_grt.sig
-	$(call backend_openroad,8) flow/common/route.tcl 2>&1 | tee $(TOP)/6_2_grt.log
+	$(call backend_openroad,8) flow/buru_tlas/route.tcl 2>&1 | tee $(TOP)/6_2_grt.log
 
 # The top's detailed routing runs on fourteen threads, pinned like the rest
-$(eval $(call stage_signature,$(TOP)/6_2_route,flow/common/detail_route.tcl $(COMMON) $(TOP_SDC)))
+$(eval $(call stage_signature,$(TOP)/6_2_route,flow/common/detail_route.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
 $(TOP)/6_2_route.odb: $(TOP)/6_2_grt.odb $(TOP)/6_2_route.sig
 	$(call backend_openroad,14) flow/common/detail_route.tcl 2>&1 | tee $(TOP)/6_2_route.log
 
 # The top repairs the hold that routing took with delay cells and an incremental route after the clock-slew change,
 # then takes threshold swaps for its last setup and hold misses, on its extracted wires
-$(eval $(call stage_signature,$(TOP)/6_3_eco,flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC)))
+$(eval $(call stage_signature,$(TOP)/6_3_eco,flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
 $(TOP)/6_3_eco.odb: $(TOP)/6_2_route.odb $(TOP)/6_3_eco.sig
 	ECO_PHASE=find CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee $(TOP)/6_3_eco.log
 	ECO_PHASE=apply CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee -a $(TOP)/6_3_eco.log
