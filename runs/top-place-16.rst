@@ -281,12 +281,20 @@ The hold step (``flow/common/eco_hold.tcl``) read -61.6 ps at SS and
 -63.8 ps at FF, inserted 533 delay cells and rerouted 1,062 nets. Its
 incremental route had 804 violations after its first iteration, then
 stopped on a pin without an access point (``u_dispatcher/beat_data[561]``)
-and began again without that net's wires, as the step provides. It had
-not ended after 1 h 26 min of the stage (the second start of its route was
-at 60% of its first iteration with 482 violations), and it was stopped so
-that the pass could be recorded. No ECO result, final layout, GDS or
-sign-off of this top exists; the stage's partial database was moved out of
-the build folder so that the stage runs whole next time.
+and began again without that net's wires, as the step provides. An earlier
+version of this record said the stage was stopped unfinished after
+1 h 26 min. Its log shows instead that the second route ended on its own
+at that time: 898, 197, 180, 105 and 95 violations after its first five
+iterations, then 94 from the sixth to the last (the 20th). The step then
+failed as designed (``eco hold: the router left 94 violations``). The 94
+are 43 shorts, 21 end-of-line keep-outs, 13 metal spacings, 10 cut
+spacings, 6 end-of-line spacings and a cut short, 28 of them in
+x = 400 to 450 um, y = 150 to 200 um (east tile channels) and 17 in
+x = 200 to 250 um, y = 150 to 200 um (the spine window). Each of the first
+two iterations of each route covered the whole die and took 17 to 19 min.
+No ECO result, final layout, GDS or sign-off of this top exists; the
+stage's database was moved out of the build folder so that the stage runs
+whole next time.
 
 Tile's intermediate stages rebuilt by mistake
 ---------------------------------------------

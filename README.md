@@ -225,9 +225,10 @@ Open, with what was measured:
   left 72 of 83 clock pins above 60 ps at TT. Some routed clock stages came
   out at twice the tree's estimate: `clock_pad_25` took 89.2 ps at SS where
   the estimate of run top-cts-9 gave it 43.7 ps. The hold ECO inserted 533
-  delay cells; its incremental route was stopped unfinished after the
-  stage had run 1 h 26 min, so no final layout, GDS or sign-off run of this
-  top exists.
+  delay cells; its incremental route ended after 20 iterations with 94
+  violations (17 of them in the spine window, 28 in the east tile channels),
+  so the stage failed and no final layout, GDS or sign-off run of this top
+  exists.
 - `make signoff-check-targets` on the final databases fails on the two
   clock targets above and passes the rest: tile utilization 59.4% placed,
   SLVT 27.2% (tile) and 17.6% (top), a third of M7 free with no wire or
