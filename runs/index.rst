@@ -581,7 +581,28 @@ without fill, taps or macros.
      - 0
      -
      - top-place-16
-
+   * - tile-route-6
+     - tile
+     - 413b6c6, on the committed flow's tile through its tree
+     - global route with a 25 ps hold margin set in the build, detailed route, ECO, views and GDS
+     - +14.2 (global route)
+     - 0
+     - +20.5 (global route)
+     - 0
+     - 0
+     - 4,064.2 (final)
+     - tile-signoff-6
+   * - tile-signoff-6
+     - tile
+     - 413b6c6, on tile-route-6
+     - sign-off, SIGNOFF PASS
+     - +34.4
+     - 0
+     - +17.5
+     -
+     - 0
+     - 4,064.2 (final)
+     - tile-signoff-6
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
 tile-place-1.

@@ -17,15 +17,15 @@ buru_tlas,timed_endpoints,53543
 buru_tlas,wire_length_um,1.4403e+06
 xform_tile,bench_sustained_cycles,20000
 xform_tile,bench_sustained_instances,20000
-xform_tile,cell_area_um2,4064.38
+xform_tile,cell_area_um2,4064.15
 xform_tile,core_area_um2,6007.89
 xform_tile,die_area_um2,6311.16
 xform_tile,excepted_endpoints,0
 xform_tile,exceptions,2
-xform_tile,hold_slack_ns,0.018188
+xform_tile,hold_slack_ns,0.017532
 xform_tile,period_ns,1
-xform_tile,power_mw,14.937
-xform_tile,setup_slack_ns,0.040239
+xform_tile,power_mw,14.9372
+xform_tile,setup_slack_ns,0.034416
 xform_tile,synth_cells,24454
 xform_tile,timed_endpoints,16118
-xform_tile,wire_length_um,136782
+xform_tile,wire_length_um,136819

@@ -13,11 +13,9 @@ records, hold results and keep the bin table.
 ![Routed transform tile, cells coloured by threshold voltage (SLVT red, LVT orange, RVT blue), M5 straps and spine-edge pins in green](runs/pictures/xform_tile_6_final.png)
 
 The design is **not signed off**. The transform tile is routed, streamed to
-GDS and signed off (SIGNOFF PASS, run tile-signoff-5, on the current file
-list), but that tile was most likely built with a 25 ps hold margin at global
-route taken from the shell's environment, and the committed flow, which
-gives it 10 ps, rebuilds a different tile that has not been signed off
-(`runs/top-place-16.rst`). The last top with a sign-off run, on the RTL of commit 5f4a2b9, had
+GDS and signed off (SIGNOFF PASS, run tile-signoff-6), rebuilt from the
+committed flow with its routing settings set in the build
+(`runs/tile-signoff-6.rst`). The last top with a sign-off run, on the RTL of commit 5f4a2b9, had
 243 router violations left and failed it (runs top-route-3 and
 top-signoff-2). A closure pass on the current RTL, with the ring stage split
 at its edges, a corrected supply grid, a 30 um spine, `clk` over the tiles'
@@ -35,13 +33,13 @@ Figures name the run that made them; run records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
-| Clock, tile | 1.0 GHz at SS | +40.2 ps setup at SS, +18.2 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-5.rst` |
+| Clock, tile | 1.0 GHz at SS | +34.4 ps setup at SS, +17.5 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-6.rst` |
 | Clock, top | 1.0 GHz at SS | -45.0 ps setup at SS on 84 endpoints and -29.1 ps hold at FF on 44, routed and extracted | `runs/top-signoff-2.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
-| Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (run top-signoff-2), tile 6,311.2 um2 (`goals` passes, run tile-signoff-5) | `runs/signoff.csv` |
+| Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (run top-signoff-2), tile 6,311.2 um2 (`goals` passes, run tile-signoff-6) | `runs/signoff.csv` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit 02b67bb (top), f1ffd83 (tile) |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit 02b67bb (top), f1ffd83 (tile) |
 | Clock insertion and skew | at most 595 ps and 100 ps | 646.6 ps at the latest register and 269.5 ps of skew at SS, 192.8 ps of skew at FF, in flat timing of the routed top with its tiles under sign-off's constraints | `runs/flat-timing-1.rst` |
@@ -104,7 +102,9 @@ Closed:
   `signoff run` with SIGNOFF PASS (`runs/tile-route-2.rst`,
   `runs/tile-signoff-2.rst`, figures in `runs/signoff.csv`), again on the
   current file list with the die-area goal (run tile-signoff-3), and again
-  rebuilt from an empty build folder (run tile-signoff-5). Its timing
+  rebuilt from an empty build folder (run tile-signoff-5), and rebuilt from
+  its global route with its routing settings set in the build (run
+  tile-signoff-6). Its timing
   views were rewritten with its wires and derates (run tile-views-1).
 - Top level on the RTL of 5f4a2b9 through every stage: hand-built clock
   tree, global routing with repair (412 overflows left before repair),
