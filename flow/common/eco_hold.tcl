@@ -120,7 +120,49 @@ foreach inst $changed {
     }
   }
 }
-puts "eco hold: $buffers cells inserted, [llength $changed] new or changed, [dict size $touched] nets to route again"
+
+# Collect the nets of the cells that abut a new or changed cell as well
+# The top's first hold ECO lost a neighbour's pin access (DRT-1231) after two iterations of 18 minutes, and ended with
+# 94 violations that the router could not clear, most of them shorts between a new net and an old wire beside it
+# (run top-route-4). Their old wires go, so that the router can move them
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bucket_width [expr {20 * $site_width}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bucket [expr {[$box xMin] / $bucket_width}]} {$bucket <= [$box xMax] / $bucket_width} {incr bucket} {
+    dict lappend buckets [list [$box yMin] $bucket] $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $site_width}]
+  set right [expr {[$box xMax] + $site_width}]
+  for {set bucket [expr {$left / $bucket_width}]} {$bucket <= $right / $bucket_width} {incr bucket} {
+    if {![dict exists $buckets [list [$box yMin] $bucket]]} {
+      continue
+    }
+    foreach other [dict get $buckets [list [$box yMin] $bucket]] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box xMax] < $left || [$other_box xMin] > $right} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "eco hold: $buffers cells inserted, [llength $changed] new or changed, [dict size $touched] nets to route again\
+  ($neighbours of them on abutting cells)"
 
 # Drop the wires of the changed nets and route them globally
 dict for {name net} $touched {
@@ -179,9 +221,34 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 if {$attempt > $attempts} {
   error "eco hold: the router still found pins without access points after $attempts attempts"
 }
-set violations 0
-if {[file exists $build/6_3_hold_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type:} [exec cat $build/6_3_hold_drc.rpt]]
+
+# Route again once without the wires of every net in a violation, if the router left any
+proc count_violations {} {
+  global build
+  if {![file exists $build/6_3_hold_drc.rpt]} {
+    return 0
+  }
+  return [regexp -all -line {^\s*violation type:} [exec cat $build/6_3_hold_drc.rpt]]
+}
+set violations [count_violations]
+if {$violations} {
+  set ripped 0
+  foreach {line name} [regexp -all -inline -line {net:(\S+)} [exec cat $build/6_3_hold_drc.rpt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr ripped
+  }
+  puts "eco hold: the router left $violations violations, so the wires of $ripped nets in them go and the route runs again"
+  file delete $build/6_3_hold_drc.rpt
+  tee -file $build/6_3_hold_route_again.log [list detailed_route {*}$drt_options]
+  set violations [count_violations]
 }
 set report [open $build/6_3_hold.rpt a]
 puts $report "hold_margin_ps $margin"
