@@ -603,6 +603,39 @@ without fill, taps or macros.
      - 0
      - 4,064.2 (final)
      - tile-signoff-6
+   * - top-place-17
+     - top
+     - 413b6c6, with the views of tile-route-6
+     - placement
+     - -47.9
+     - -74.4
+     -
+     -
+     -
+     -
+     - top-grt-9
+   * - top-cts-11
+     - top
+     - 413b6c6, on top-place-17
+     - clock tree
+     - -24.0
+     - -167.7
+     - +0.3
+     -
+     -
+     -
+     - top-grt-9
+   * - top-grt-9
+     - top
+     - 413b6c6, on top-cts-11
+     - global route with repair, resistance-aware
+     - +6.9
+     - 0
+     - -1.0
+     - 5 (first pass), congestion left after repair (count not reported)
+     -
+     -
+     - top-grt-9
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
 tile-place-1.
