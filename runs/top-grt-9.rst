@@ -53,3 +53,9 @@ Not run on this database: the spine window check (``make
 track-budget``), the detailed route, the ECO stage, GDS and sign-off. So it
 is not known yet whether this global route routes clean in detail, or
 whether the ring path's setup survives the route.
+
+The hold ECO now also routes again the nets of cells that abut a new or
+changed cell, and routes once more without the wires of every net in a
+violation that the router leaves. Its neighbour search was run once, on the
+tile's final database with eleven cells taken as changed (32 nets found in
+341 ms), but the stage itself has not run on a top with these steps.
