@@ -636,6 +636,17 @@ without fill, taps or macros.
      -
      -
      - top-grt-9
+   * - top-route-5
+     - top
+     - 413b6c6, on top-grt-9
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top-grt-9
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
 tile-place-1.

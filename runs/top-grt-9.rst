@@ -59,3 +59,13 @@ changed cell, and routes once more without the wires of every net in a
 violation that the router leaves. Its neighbour search was run once, on the
 tile's final database with eleven cells taken as changed (32 nets found in
 341 ms), but the stage itself has not run on a top with these steps.
+
+Detailed route (run top-route-5)
+--------------------------------
+
+``make build/buru_tlas/6_2_route.odb`` then routed top-grt-9 in detail on
+14 threads in 67 min 58 s. The router's violations after each iteration
+were 34,496, 5,493, 4,519, 359, 86, 26, 9, 9 and 0. So this global route,
+with congestion left after repair, also routes clean, 19 min slower than
+top-route-4. The routed database has not been extracted or timed, and the
+ECO stage, GDS and sign-off have not run on it.

@@ -25,8 +25,9 @@ setup by 113.5 ps and hold by 63.8 ps on its extracted wires before the
 routed ECO stage, and has no sign-off run yet. The same flow with
 resistance-aware layers at global route, on the rebuilt tile's views, meets
 setup (+6.9 ps at SS) and reads -1.0 ps of hold at FF after repair at global
-route, but has not been routed in detail (run top-grt-9,
-`runs/top-grt-9.rst`); see Status.
+route, and routes in detail with no router violation in 68 min (runs
+top-grt-9 and top-route-5, `runs/top-grt-9.rst`). That route has not been
+extracted, timed or signed off; see Status.
 
 ![Routed top level (run top-route-3): tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_final.png)
 
