@@ -57,3 +57,41 @@ Limits
 - Kit files are counted where a stage lists them (the SRAM views through the
   level settings, by path only); a changed kit installation is not detected.
 - The checks under ``make signoff`` are not flow stages and always run.
+
+Clean checkout
+--------------
+
+``make signoff`` was started in a new clone of commit 8d265d9 with an empty
+build folder of its own. The tile ran from synthesis to its timing views in
+40 min 38 s, at four threads, beside the top's ECO stage in the kept folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile stage
+     - Wall time
+   * - Synthesis
+     - 2 min 17 s
+   * - Floorplan, scan, supply grid
+     - 54 s
+   * - Placement
+     - 2 min 17 s
+   * - Clock tree
+     - 1 min 48 s
+   * - Global route
+     - 8 min 36 s
+   * - Detailed route
+     - 19 min 52 s
+   * - ECO, final stage and GDS
+     - 1 min 59 s
+   * - Timing views, one corner a session
+     - 2 min 55 s
+
+Its Liberty views at SS and FF, its LEF and its insertion report came out
+byte for byte equal to those of the kept folder (run tile-signoff-6), so the
+tile's flow repeats exactly at its pinned thread count. The top's synthesis
+with its statistics took 1 min 26 s, its floorplan and scan 30 s and its
+supply grid 2 min 34 s.
+The run was stopped in the top's placement, since the ring stage's RTL was
+about to change, so it gave no sign-off verdict and no top stage times past
+the supply grid.

@@ -647,6 +647,18 @@ without fill, taps or macros.
      - 0
      -
      - top-grt-9
+   * - top-eco-1
+     - top
+     - 8d265d9, on top-route-5
+     - ECO stage, extraction and hold repair; incremental route stopped on DRT-1231
+     - -133.1 (extracted)
+     -
+     - -39.2 (extracted)
+     -
+     -
+     -
+     - top-eco-1
+
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
 tile-place-1.
