@@ -21,6 +21,7 @@
     "rtl/reset_sync.sv",
     "rtl/result_buffer.sv",
     "rtl/result_ram.sv",
+    "rtl/ring_centre_buffer.sv",
     "rtl/ring_east_buffer.sv",
     "rtl/ring_stage.sv",
     "rtl/ring_west_buffer.sv",

@@ -9,7 +9,7 @@ module ring_west_buffer (
   output logic         ring_in_ready,
   input  logic [255:0] ring_in_data,
   input  logic [7:0]   cluster,
-  input  logic         pop,
+  input  logic         out_ready,
   input  logic         hold,
   output logic         head_valid,
   output logic         head_build,
@@ -27,6 +27,7 @@ module ring_west_buffer (
 
   // Entry control
   logic         push;
+  logic         pop;
   logic [1:0]   load;
   logic [1:0]   valid_next;
   logic [1:0]   build_next;
@@ -35,6 +36,7 @@ module ring_west_buffer (
   logic [1:0]   held_build;
 
   assign push = ring_in_valid & ready;
+  assign pop  = head_valid & out_ready;
 
   // Select the free entry for a new flit
   assign load[0] = push & ~write_entry;
@@ -72,7 +74,7 @@ module ring_west_buffer (
       entry_valid <= valid_next;
       write_entry <= write_entry ^ push;
       read_entry  <= read_next;
-      ready       <= ~&valid_next & ~hold;
+      ready       <= ~&valid_next & ~(hold & pop);
       head_valid  <= valid_next[read_next];
     end
   end

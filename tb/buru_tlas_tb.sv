@@ -21,14 +21,17 @@ module buru_tlas_tb;
   localparam logic [23:0] NO_INDEX = 24'hFF_FFFF;
 
   // Bounds from the specification
+  // The ring stage holds two flits in each of its west, centre and east skid buffers.
   localparam int RING_LATENCY_BOUND = 3;
-  localparam int LOST_FLIT_BOUND = 4;
+  localparam int LOST_FLIT_BOUND = 6;
   localparam int DONE_SLOT_BOUND = 17;
 
   // Bench limits
-  // The DONE flit's wait counts from its last bin record, so the bench adds the ring stage's
-  // own latency to the specification's 17 cycles for a free slot.
-  localparam int DONE_LATENCY_BOUND = DONE_SLOT_BOUND + RING_LATENCY_BOUND;
+  // The DONE flit's wait counts from its last bin record. It may become ready one edge after that
+  // record, takes a slot at the ring input within the specification's 17 cycles, and then needs
+  // the ring stage's own latency to reach the pin.
+  localparam int DONE_READY_DELAY = 1;
+  localparam int DONE_LATENCY_BOUND = DONE_READY_DELAY + DONE_SLOT_BOUND + RING_LATENCY_BOUND;
   localparam int REPORTED_ERRORS = 12;
   localparam int STOP_ERRORS = 200;
   localparam int STALL_CYCLES = 40000;

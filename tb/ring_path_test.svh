@@ -4,7 +4,7 @@
   localparam int DONE_PASSING_CYCLES = 16;
   localparam int BIN_RECORDS = 64;
 
-  // The stage holds at most four flits, two in each skid buffer, the same
+  // The stage holds at most six flits, two in each skid buffer, the same
   // figure that bounds the flits lost at a core reset
   localparam int STAGE_CAPACITY = LOST_FLIT_BOUND;
 
@@ -14,11 +14,9 @@
   // ahead of it leaves by T + 2 + k.
   localparam int RESTART_BOUND = RING_LATENCY_BOUND - 1;
 
-  // The DONE may become ready one edge after its last bin record is written.
-  // It then waits at most 16 passing cycles and the hold, and its slot needs at
-  // most 3 edges to the pin, so at most 1 + 16 + 3 passing flits leave between
-  // the last bin record and the DONE.
-  localparam int DONE_READY_DELAY = 1;
+  // Once ready, the DONE waits at most 16 passing cycles and the hold, and its
+  // slot needs at most 3 edges to the pin, so at most 1 + 16 + 3 passing flits
+  // leave between the last bin record and the DONE.
   localparam int DONE_PASSING_MAX = DONE_READY_DELAY + DONE_PASSING_CYCLES + RING_LATENCY_BOUND;
   localparam int IDLE_DONE_BOUND = DONE_READY_DELAY + RING_LATENCY_BOUND;
 
