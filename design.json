@@ -80,7 +80,8 @@
       "+test=apb +seed=7",
       "+test=apbreset +seed=8",
       "+test=corereset +seed=9",
-      "+test=ringpath +seed=11"
+      "+test=ringpath +seed=11",
+      "+test=ringmerge +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2649,11 +2649,15 @@ module buru_tlas_tb;
       test_core_reset();
     end else if (test_name == "ringpath") begin
       test_ring_path();
+    end else if (test_name == "ringmerge") begin
+      test_ring_merge();
     end else begin
       stop_failed({"unknown test ", test_name});
     end
     if (test_name == "ringpath") begin
       path_finish();
+    end else if (test_name == "ringmerge") begin
+      path_merge_finish();
     end else begin
       finish_test();
     end

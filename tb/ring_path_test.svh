@@ -20,9 +20,15 @@
   localparam int DONE_PASSING_MAX = DONE_READY_DELAY + DONE_PASSING_CYCLES + RING_LATENCY_BOUND;
   localparam int IDLE_DONE_BOUND = DONE_READY_DELAY + RING_LATENCY_BOUND;
 
+  // Every flit that enters the stage after the DONE became ready is pushed
+  // into the centre behind it, so at most the 17 that precede its priority
+  // leave ahead of it.
+  localparam int DONE_PRIORITY_FLITS = DONE_PASSING_CYCLES + 1;
+
   // Bench limits
   localparam int PHASE_LIMIT = 6000;
   localparam int BUILD_COUNT = 7;
+  localparam int MERGE_BUILD_COUNT = 6;
 
   // Ready patterns of the east neighbour
   localparam int READY_HIGH = 0;
@@ -35,6 +41,7 @@
   localparam int DONE_GAP = 1;
   localparam int DONE_IDLE = 2;
   localparam int DONE_STALLED = 3;
+  localparam int DONE_PRIORITY = 4;
 
   bit ring_path_on = 1'b0;
   logic [7:0] path_cluster = 8'h00;
@@ -60,6 +67,7 @@
     int idle_slots;
     int before_slot;
     int after_slot;
+    int taken_ahead;
   } path_build_t;
 
   path_build_t path_builds[$];
@@ -177,6 +185,7 @@
   bit path_stall_low = 1'b0;
   longint path_bubble_cycle = 0;
   bit path_saturated_check = 1'b0;
+  bit path_exact_check = 1'b0;
 
   // Statistics
   int path_passed_flits = 0;
@@ -189,6 +198,9 @@
   int path_most_held = 0;
   int path_full_stalls = 0;
   int path_done_checked = 0;
+  int path_due_checks = 0;
+  int path_priority_done = 0;
+  int path_priority_most = 0;
 
   // Ring monitor state
   bit path_run_active = 1'b0;
@@ -198,6 +210,7 @@
   bit path_in_taken = 1'b0;
   int path_last_in_number = -1;
   int path_last_out_number = -1;
+  longint path_last_out_edge = 0;
   bit path_want_after_gap = 1'b0;
   bit path_want_after_hold = 1'b0;
 
@@ -268,6 +281,9 @@
     end
     if (path_done_waiting()) begin
       path_builds[path_current].passing_since_written++;
+      if (item.in_cycle >= path_builds[path_current].written_cycle + longint'(DONE_READY_DELAY)) begin
+        path_builds[path_current].taken_ahead++;
+      end
     end
 
     // The flit behind the DONE's slot
@@ -318,6 +334,16 @@
         end
         path_want_after_gap = 1'b1;
       end
+      DONE_PRIORITY: begin
+        if (path_builds[path_current].taken_ahead > DONE_PRIORITY_FLITS) begin
+          fail($sformatf("DONE of %s left at cycle %0d behind %0d flits taken after it became ready, more than the %0d that precede its priority",
+                         path_build_name(path_current), edge_cycle, path_builds[path_current].taken_ahead, DONE_PRIORITY_FLITS));
+        end
+        path_priority_done++;
+        if (path_builds[path_current].taken_ahead > path_priority_most) begin
+          path_priority_most = path_builds[path_current].taken_ahead;
+        end
+      end
       DONE_IDLE: begin
         if (delay > IDLE_DONE_BOUND) begin
           fail($sformatf("DONE of %s left at cycle %0d on an idle ring, %0d cycles after its last bin record at cycle %0d, bound %0d",
@@ -337,9 +363,9 @@
     path_check_done_slot(edge_cycle);
     path_builds[path_current].done_cycle = edge_cycle;
     path_done_checked++;
-    $display("cycle %0d: DONE of %s left %0d cycles after its last bin record, behind %0d passing flits, %0d cycles of ring input hold",
+    $display("cycle %0d: DONE of %s left %0d cycles after its last bin record, behind %0d passing flits (%0d taken after it became ready), %0d cycles of ring input hold",
              edge_cycle, path_build_name(path_current), edge_cycle - path_builds[path_current].written_cycle,
-             path_builds[path_current].passing_since_written, path_builds[path_current].holds);
+             path_builds[path_current].passing_since_written, path_builds[path_current].taken_ahead, path_builds[path_current].holds);
   endfunction
 
   function automatic void path_on_ring_out(input logic [255:0] data, input longint edge_cycle);
@@ -454,7 +480,8 @@
     if (ring_in_valid && !ring_in_ready) begin
       if (path_done_waiting()) begin
         path_builds[path_current].holds++;
-        if (path_builds[path_current].holds == 1 && path_builds[path_current].placement != DONE_STALLED) begin
+        if (path_builds[path_current].holds == 1 && path_builds[path_current].placement != DONE_STALLED &&
+            path_builds[path_current].placement != DONE_PRIORITY) begin
           path_builds[path_current].hold_cycle = edge_cycle;
           path_builds[path_current].before_slot = path_last_in_number;
           $display("cycle %0d: ring input held for the DONE of %s, %0d flits taken since its last bin record",
@@ -477,8 +504,20 @@
       path_builds[path_current].idle_slots++;
     end
 
+    // Each flit leaves by the first edge with ring_out_ready high that is 3 edges after it
+    // was taken and after the flit ahead of it, a DONE included, has left
+    if (path_exact_check && ring_out_ready && path_held.size() > 0 && edge_cycle > path_last_out_edge &&
+        edge_cycle >= path_held[0].in_cycle + longint'(RING_LATENCY_BOUND)) begin
+      path_due_checks++;
+      if (!out_fire) begin
+        fail($sformatf("%s entered at cycle %0d and did not leave at cycle %0d with ring_out_ready high, the flit ahead of it gone at cycle %0d",
+                       path_flit_name(path_held[0]), path_held[0].in_cycle, edge_cycle, path_last_out_edge));
+      end
+    end
+
     if (out_fire) begin
       path_on_ring_out(ring_out_data, edge_cycle);
+      path_last_out_edge = edge_cycle;
     end
     if (in_fire) begin
       path_on_ring_in(ring_in_data, edge_cycle);
@@ -693,6 +732,7 @@
     entry.idle_slots = 0;
     entry.before_slot = -1;
     entry.after_slot = -1;
+    entry.taken_ahead = 0;
     path_builds.push_back(entry);
     path_current = path_builds.size() - 1;
     path_bubble_cycle = 0;
@@ -802,6 +842,72 @@
     path_stall_low = 1'b0;
     path_stall_left = 0;
     path_run_build(DONE_STALLED, 0, 3, 4, "build behind 4 flits under saturated traffic with ring_out_ready in stalls");
+    path_ready_mode = READY_HIGH;
+    path_drain("last build");
+  endtask
+
+  task automatic path_merge_finish();
+    $display("ring merge: %0d flits passed, %0d edges on which the head flit was due, at most %0d flits held (capacity %0d)",
+             path_passed_flits, path_due_checks, path_most_held, STAGE_CAPACITY);
+    $display("ring merge: %0d DONE flits checked, %0d under back-pressure with at most %0d flits taken after they became ready ahead of them (bound %0d)",
+             path_done_checked, path_priority_done, path_priority_most, DONE_PRIORITY_FLITS);
+    $display("summary: %0d errors", error_count);
+    if (error_count > 0) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end else if (path_passed_flits < 1500 || path_due_checks < 1000 || path_held_flits < 100 ||
+                 path_done_checked != MERGE_BUILD_COUNT || path_most_held < STAGE_CAPACITY) begin
+      $display("BENCH FAIL: the run checked too little");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Test of latency under back-pressure and of the DONE merge
+
+  task automatic test_ring_merge();
+    watchdog_cycles = 30000;
+    path_cluster = 8'(random_range(1, 254));
+    configure(1'b1, path_cluster, scene_of(32'hC580_0000, F_4096));
+    wait_status_valid();
+    @(posedge clk);
+    monitor_on = 1'b0;
+    ring_path_on = 1'b1;
+    path_exact_check = 1'b1;
+    $display("cycle %0d: ring merge test for cluster %h", cycle, path_cluster);
+
+    // Fill the stage, then release it
+    path_ready_period = 50;
+    path_ready_low_cycles = 40;
+    path_ready_phase("ring_out_ready low 40 cycles in 50, saturated input", READY_PERIODIC, 100, 150);
+    path_ready_percent = 50;
+    path_ready_phase("ring_out_ready random, saturated input", READY_RANDOM, 100, 600);
+    path_ready_period = 3;
+    path_ready_low_cycles = 2;
+    path_ready_phase("ring_out_ready high one cycle in three, saturated input", READY_PERIODIC, 100, 150);
+    path_ready_percent = 80;
+    path_ready_phase("ring_out_ready mostly high, saturated input", READY_RANDOM, 100, 400);
+
+    // Hold after 16 passing flits
+    path_saturated_check = 1'b1;
+    path_run_build(DONE_SATURATED, 0, 5, 0, "build under saturated traffic with ring_out_ready high");
+    path_saturated_check = 1'b0;
+
+    // Priority after the 17th, with the west buffer never empty
+    path_ready_percent = 50;
+    path_ready_mode = READY_RANDOM;
+    path_run_build(DONE_PRIORITY, 0, 6, 0, "build under saturated traffic with ring_out_ready random");
+    path_run_build(DONE_PRIORITY, 0, 0, 0, "empty build under saturated traffic with ring_out_ready random");
+    path_ready_percent = 30;
+    path_run_build(DONE_PRIORITY, 0, 3, 0, "build under saturated traffic with ring_out_ready mostly low");
+    path_ready_period = 2;
+    path_ready_low_cycles = 1;
+    path_ready_mode = READY_PERIODIC;
+    path_run_build(DONE_PRIORITY, 0, 4, 0, "build under saturated traffic with ring_out_ready every second cycle");
+    path_ready_mode = READY_STALLS;
+    path_stall_low = 1'b0;
+    path_stall_left = 0;
+    path_run_build(DONE_PRIORITY, 0, 5, 2, "build behind 2 flits under saturated traffic with ring_out_ready in stalls");
     path_ready_mode = READY_HIGH;
     path_drain("last build");
   endtask
