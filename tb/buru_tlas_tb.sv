@@ -2190,7 +2190,7 @@ module buru_tlas_tb;
       fail("a DONE flit left the ring while ring_out_ready was low");
     end
 
-    // Two more builds finish while both east entries and the DONE register are taken
+    // Two more builds finish while their DONE flits fill the centre and east entries
     $display("cycle %0d: ring phase with a build finishing behind a held DONE flit", cycle);
     new_build(30, GEN_NORMAL, copy_ctrl[15:8], copy_scene, third);
     send_build(third, 1000);
@@ -2203,6 +2203,22 @@ module buru_tlas_tb;
     end
     ring_ready_pattern = random_pattern(100);
     wait_idle(2000, "held DONE flits");
+
+    // A build finishes while the previous DONE flit waits behind a full ring stage
+    $display("cycle %0d: ring phase with a build finishing behind a DONE flit that the full stage holds back", cycle);
+    ring_ready_pattern = random_pattern(0);
+    new_build(20, GEN_NORMAL, copy_ctrl[15:8], copy_scene, first);
+    send_build(first, 1000);
+    new_build(15, GEN_NORMAL, copy_ctrl[15:8], copy_scene, second);
+    send_build(second, 1000);
+    send_foreign(LOST_FLIT_BOUND);
+    wait_state(second, STATE_WRITTEN, 5000);
+    wait_cycles(30);
+    if (builds[first].state != STATE_WRITTEN || builds[second].state != STATE_WRITTEN) begin
+      fail("a DONE flit left the ring while ring_out_ready was low");
+    end
+    ring_ready_pattern = random_pattern(100);
+    wait_idle(2000, "DONE flits behind a full ring stage");
     $display("ring: longest west-to-east latency %0d cycles, longest DONE wait %0d cycles, %0d saturated stalls",
              max_ring_latency, max_done_latency, saturated_low_cycles);
   endtask
