@@ -90,7 +90,8 @@ commit at which it passed, and says what has not been run yet.
      - medium
      - Kept as a stated limit. The interface specification says that up to
        four flits held in the ring stage are lost and gives the drain rule
-       that the GPU follows before such a reset (see R2-3).
+       that the GPU follows before such a reset (see R2-3). The bound became
+       six when the ring stage gained its centre skid buffer.
      - Bench run corereset counts the flits lost at a core reset under ring
        traffic (1 lost, against the bound of 4) and passes at commit f1ffd83.
    * - DR-7

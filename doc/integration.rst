@@ -233,7 +233,7 @@ domain is in reset its ports accept no transfer, and ``ring_in_ready``,
 ``wr_valid`` fall as the reset pin falls. The L2 crossbar must share the core
 reset, so that no read return from before a core reset arrives after it.
 
-A core reset of one copy alone clears its ring stage, and up to four flits
+A core reset of one copy alone clears its ring stage, and up to six flits
 held there are lost. Before you reset one cluster's core alone, stop sending
 commands on the ring and wait until every build accepted by any cluster has
 returned its DONE flit to the builder. An empty ring is not enough, because

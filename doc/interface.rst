@@ -149,14 +149,21 @@ waiting), the copy invalid or the block disabled passes on unchanged, so the
 builder sees it return.
 
 When a build has written its last bin table record, the block puts a DONE flit
-on the ring. It takes the first cycle in which no passing flit needs the east
+on the ring. The DONE becomes ready one clock edge after that record's write
+transfer. It takes the first cycle in which no passing flit needs the east
 output. If passing flits fill 16 cycles in a row after the DONE became ready,
-``ring_in_ready`` is held low for one cycle to make room.
+``ring_in_ready`` is held low for one cycle to make room. When flits wait in
+the block because ``ring_out_ready`` was low, that hold frees no slot, and the
+DONE goes ahead of the waiting flits after the 17th. At most 17 flits that
+enter after the DONE became ready therefore leave ahead of it.
 The cluster field of the DONE flit is the cluster id of the build's snapshot,
 which equals the cluster field of the BUILD.
 
 A flit takes at most 3 cycles from ``ring_in_data`` to ``ring_out_data``
-when ``ring_out_ready`` is high.
+when ``ring_out_ready`` is high. In general, a flit leaves by the first rising
+edge with ``ring_out_ready`` high that is at least 3 cycles after it entered
+and after the flit ahead of it, a DONE included, has left. The block holds up
+to six flits.
 
 Instance records
 ----------------
@@ -415,7 +422,7 @@ outputs fall as the reset pin falls, not at the next edge.
    * - core reset alone
      - The running and the waiting build are abandoned without a DONE flit,
        and so is a finished build whose DONE flit has not yet left the ring
-       stage. Flits held in the ring stage (at most four) are lost. The core's
+       stage. Flits held in the ring stage (at most six) are lost. The core's
        configuration copy becomes invalid and is refreshed after the reset.
        The L2 shares the core reset, so no read return from before the reset
        arrives after it.
@@ -463,4 +470,5 @@ Order where requests meet
    * - DONE ready while the ring is busy
      - Takes the first free slot. After 16 cycles of passing flits,
        ``ring_in_ready`` is held low for one cycle, and the DONE takes the
-       slot that this leaves.
+       slot that this leaves. If flits are waiting, the DONE goes ahead of
+       them after the 17th.

@@ -33,12 +33,12 @@ steady state.
      - Function
      - Memories
    * - ``ring_stage``
-     - Two-entry skid buffer at the west edge with a registered
-       ``ring_in_ready``, the BUILD steering and DONE merge in the centre, and
-       a two-entry skid buffer at the east edge with a registered
-       ``ring_out_ready`` (see Ring stage). A flit passes two registers from
-       pin to pin. A BUILD for this cluster is copied into the command queue,
-       and every other flit passes unchanged and in order.
+     - Three two-entry skid buffers: one at the west edge with a registered
+       ``ring_in_ready``, one in the centre that offers BUILD flits to the
+       command queue and merges the DONE flit, and one at the east edge with
+       a registered ``ring_out_ready`` (see Ring stage). A flit passes three
+       registers from pin to pin. A BUILD for this cluster is copied into the
+       command queue, and every other flit passes unchanged and in order.
      -
    * - ``build_ctrl``
      - Two-entry command queue (one running build, one waiting). Each entry
@@ -105,17 +105,33 @@ tile's slot.
 Ring stage
 ~~~~~~~~~~
 
-The ring stage is built as three modules, so that the floorplan can hold each
-skid buffer at its pins. The west buffer takes ``ring_in_*`` straight into
-its two entries, drives ``ring_in_ready`` from its own register, and keeps a
-BUILD match flag for its head entry, compared with the current cluster id in
-every cycle. The centre offers a matching head flit to the command queue,
-sends every other head flit to the east buffer, counts the passing flits while
-a DONE flit waits and merges the DONE flit. The east buffer drives
-``ring_out_*`` from its port register and takes ``ring_out_ready`` into its
-own registers and clock gate enables only, and it gives the centre a
-registered ready. Each edge's copy of the core reset gates that edge's
-handshake output inside the buffer.
+The ring stage is three skid buffers in a row, each a module of its own, so
+that the floorplan can hold the west and east buffers at their pins while the
+placer puts the centre buffer beside the command queue. A flit takes one
+cycle in each, so it crosses in 3 cycles at full rate.
+
+The west buffer takes ``ring_in_*`` straight into its two entries, drives
+``ring_in_ready`` from its own register, and keeps a BUILD match flag for its
+head entry, compared with the current cluster id in every cycle. It passes
+its head to the centre when the centre's registered ready is high.
+
+The centre buffer loads either the west head or the DONE flit. The DONE flit
+takes a cycle in which the west buffer offers nothing. While it waits, the
+centre counts the flits that it takes from the west. On the 16th it holds
+the ring input for one cycle (a registered request that the west buffer
+applies when it passes a flit), which frees a slot in the usual case. After
+the 17th it lowers its ready to the west buffer until the DONE flit is in,
+because under back-pressure the west buffer stays full and the hold frees
+nothing. The centre keeps a match flag for its port entry, loaded from the
+west buffer's flag and compared again with the cluster id while the flit
+waits, and offers a matching flit to the command queue from these two
+registers. A taken flit leaves the centre, and every other flit goes on to
+the east buffer.
+
+The east buffer drives ``ring_out_*`` from its port register and takes
+``ring_out_ready`` into its own registers and clock gate enables only, and it
+gives the centre a registered ready. Each edge's copy of the core reset gates
+that edge's handshake output inside the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +148,12 @@ handshake output inside the buffer.
        ``entry_valid``, ``write_entry``, ``read_entry``, ``ready``,
        ``head_valid``, ``head_build``
      - west edge
-   * - ``u_ring``
-     - ``ring_stage``
-     - ``done_wait``, ``done_priority``
-     - centre block
+   * - ``u_ring/u_centre``
+     - ``ring_centre_buffer``
+     - ``main_data`` and ``skid_data`` (256 bits each, behind ``u_main_gate``
+       and ``u_skid_gate``), ``main_valid``, ``skid_valid``, ``main_build``,
+       ``ready``, ``hold``, ``done_wait``, ``done_priority``
+     - centre block, placed freely
    * - ``u_ring/u_east``
      - ``ring_east_buffer``
      - ``main_data`` and ``skid_data`` (256 bits each, behind ``u_main_gate``
@@ -146,16 +164,42 @@ handshake output inside the buffer.
      - ``stage1``, ``stage2``
      - west and east edge
 
-The stage holds at most four flits, which is the bound that the interface
+The stage holds at most six flits, which is the bound that the interface
 specification gives for a core reset. At one flit a cycle every flit register
 on the path holds a flit, and each registered ready needs one more entry for
-the flit that arrives in the cycle after the ready falls. Two flit registers
-therefore need four entries, and a flit register in the centre would make a
-fifth. The centre holds no flit, and a flit crosses in two cycles. Two paths
-cross the die within one cycle, both inside the block, where they have the
-whole period: the head flit from the west buffer through the merge into the
-east buffer, and the east buffer's ready through the centre's steering into
-the west buffer's control.
+the flit that arrives in the cycle after the ready falls, so three flit
+registers need six entries. The centre register was added because the single
+cycle across the die, from the west buffer through the take and the merge
+into the east buffer, missed setup by 133 ps at SS in the routed top.
+
+Every path between an edge and the centre now starts and ends at a register,
+with a little logic at either end, and no path goes from an edge to the centre
+and back within one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Logic on the way
+   * - west ``head_valid``, ``head_build``, entries
+     - centre entries, ``main_build``, control
+     - head mux at the west, merge mux at the centre
+   * - centre ``ready``, ``hold``
+     - west control and ``ring_in_ready`` register
+     - AND with ``head_valid`` at the west
+   * - centre ``main_data``, ``main_valid``
+     - east entries and clock gates
+     - skid mux and gate enables at the east
+   * - centre ``main_valid``, ``main_build`` and the command queue's state
+     - east ``main_valid``, ``skid_valid``
+     - the take masks the valid at the centre
+   * - east ``skid_valid``
+     - centre control and clock gates
+     - gate enables and valid update at the centre
+
+The take stays in the centre otherwise: it frees the centre's port entry and
+reaches no data mux.
 
 Memories
 --------
@@ -471,8 +515,8 @@ are in um from the south-west corner.
    * - Edge columns
      - 0 to 12.096 and 562.752 to 574.992
      - whole height
-     - Ring pins, and beside them the ring's skid buffers (``u_ring/u_west``
-       and ``u_ring/u_east``) and each edge's reset copy
+     - Ring pins, and beside them the ring's edge skid buffers
+       (``u_ring/u_west`` and ``u_ring/u_east``) and each edge's reset copy
    * - Tile channels
      - 5.616 wide, between the tile columns of a row
      - tile rows
@@ -1066,7 +1110,7 @@ RTL freeze
 The RTL was frozen at commit fd52247 ("Gate each edge's handshake outputs
 from its own reset synchronizer"). From there an RTL change needs a reason
 from a report, a review or a failing test, named in its commit and its run
-record. Three changes of the top have been made since, the first two in run
+record. Four changes of the top have been made since, the first two in run
 top-route-2 (``runs/top-route-2.rst``), and the tile's RTL is unchanged:
 
 .. list-table::
@@ -1094,6 +1138,15 @@ top-route-2 (``runs/top-route-2.rst``), and the tile's RTL is unchanged:
        reset copies in the centre block, so ``ring_out_valid`` missed by
        54.5 ps at placement, and the east clock gate's enable crossed the
        north tile row twice (-67.1 ps at global route, run top-route-3).
+   * - ``ring_stage`` has a third skid buffer in the centre
+       (``ring_centre_buffer``) that offers BUILD flits and merges the DONE
+       flit. A flit now crosses in 3 cycles instead of 2, and the stage holds
+       six flits instead of four.
+     - In the extracted timing of the routed top at SS the flit path from the
+       west buffer through the take and the merge select into the east
+       buffer missed setup by 133 ps, with about 940 ps of data path alone,
+       and the path from the west head's match through the take back to the
+       west buffer's pop had +0.3 ps.
 
 The outline at the freeze, for ``TILE_COUNT`` = 12: 574.992 x 282.420 um,
 162,389 um2, 2.04:1 (see Regions). It holds twelve tiles of

@@ -95,10 +95,11 @@ Closed:
   coverage; mutants caught above their bars.
 - RTL frozen at commit fd52247 (design plan, RTL freeze). Outline at the
   freeze: 574.992 x 282.420 um, 162,389 um2, 2.04:1, with every channel
-  between macros at most 12 um. Three top-level changes since, each with its
+  between macros at most 12 um. Four top-level changes since, each with its
   reason in the plan's RTL freeze section: the result OR bus runs as one
   chain of links a side and each tile has its own reset synchronizer
-  (commit 5f4a2b9), and the ring stage is three modules (commit 02b67bb).
+  (commit 5f4a2b9), the ring stage is three modules (commit 02b67bb), and
+  the ring stage has a third skid buffer in the centre (commit 0422440).
 - `TILE_COUNT` set to 12 from the placed cell counts.
 - Transform tile through every stage: scan (4 chains of 973 flops), clock
   tree (235.7 ps insertion at SS with the tile's own port driver), routing
@@ -134,6 +135,12 @@ Closed:
   buffers of their own around the centre's merge, with a directed
   `ringpath` bench run of the three-cycle bound, back-pressure and DONE
   merging (`runs/top-place-10.rst`).
+- A centre skid buffer in the ring stage (commit 0422440), which offers BUILD
+  flits and merges the DONE flit between registers of its own, so that no
+  ring path crosses the die in one cycle. A flit now crosses in 3 cycles and
+  the stage holds six flits. The bench run `ringmerge` checks each flit's
+  pin-to-pin latency under back-pressure and the DONE's hold and priority.
+  Function checks only: this RTL has not been through the flow.
 - Flow stages rebuild on a change of their inputs' content, not their dates,
   so a new checkout beside a kept build folder skips unchanged stages
   (`runs/build-signatures.rst`).
