@@ -647,6 +647,18 @@ without fill, taps or macros.
      - 0
      -
      - top-grt-9
+   * - ring-centre-1
+     - top
+     - c53803b
+     - RTL function checks (bench, coverage, mutants)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ring-centre-1
+
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
 tile-place-1.
