@@ -84,7 +84,7 @@ $(TOP)/6_2_route.odb: $(TOP)/6_2_grt.odb $(TOP)/6_2_route.sig
 
 # The top repairs the hold that routing took with delay cells and an incremental route after the clock-slew change,
 # then takes threshold swaps for its last setup and hold misses, on its extracted wires
-$(eval $(call stage_signature,$(TOP)/6_3_eco,flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
+$(eval $(call stage_signature,$(TOP)/6_3_eco,flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_timing.tcl flow/buru_tlas/eco_setup.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
 $(TOP)/6_3_eco.odb: $(TOP)/6_2_route.odb $(TOP)/6_3_eco.sig
 	ECO_PHASE=find CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee $(TOP)/6_3_eco.log
 	ECO_PHASE=apply CORNERS=typical $(call backend_openroad,8) flow/common/eco.tcl 2>&1 | tee -a $(TOP)/6_3_eco.log

@@ -82,6 +82,11 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [cell_state $inst]
 }
 
+# Run the level's own setup repair first, so that its sized cells are legalized and routed with the hold buffers
+if {[file exists flow/$level/eco_setup.tcl]} {
+  source flow/$level/eco_setup.tcl
+}
+
 # Repair hold with setup protected
 set margin 5
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
