@@ -170,7 +170,8 @@ on the path holds a flit, and each registered ready needs one more entry for
 the flit that arrives in the cycle after the ready falls, so three flit
 registers need six entries. The centre register was added because the single
 cycle across the die, from the west buffer through the take and the merge
-into the east buffer, missed setup by 133 ps at SS in the routed top.
+into the east buffer, missed setup by 133 ps at SS in the routed top of run
+top-route-5.
 
 Every path between an edge and the centre now starts and ends at a register,
 with a little logic at either end, and no path goes from an edge to the centre
@@ -1142,11 +1143,11 @@ top-route-2 (``runs/top-route-2.rst``), and the tile's RTL is unchanged:
        (``ring_centre_buffer``) that offers BUILD flits and merges the DONE
        flit. A flit now crosses in 3 cycles instead of 2, and the stage holds
        six flits instead of four.
-     - In the extracted timing of the routed top at SS the flit path from the
-       west buffer through the take and the merge select into the east
-       buffer missed setup by 133 ps, with about 940 ps of data path alone,
-       and the path from the west head's match through the take back to the
-       west buffer's pop had +0.3 ps.
+     - In the extracted timing of the routed top of run top-route-5 at SS,
+       the flit path from the west buffer through the take and the merge
+       select into the east buffer missed setup by 133 ps, with about 940 ps
+       of data path alone, and the path from the west head's match through
+       the take back to the west buffer's pop had +0.3 ps.
 
 The outline at the freeze, for ``TILE_COUNT`` = 12: 574.992 x 282.420 um,
 162,389 um2, 2.04:1 (see Regions). It holds twelve tiles of

@@ -1,7 +1,8 @@
 Centre skid buffer in the ring stage (run ring-centre-1)
 ========================================================
 
-In the extracted timing of the routed top at SS, with 5% derates and 30 ps of
+In the extracted timing of the routed top of run top-route-5 (its ECO
+stage's extraction) at SS, with 5% derates and 30 ps of
 uncertainty, the ring's flit path missed setup by 133 ps. It ran in one cycle
 from the west skid buffer's entries (``u_ring/u_west``) through the command
 take and the merge select, which fanned out to 256 muxes in the centre, to the
