@@ -26,8 +26,10 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set distribution [dict create]
 
-# Give every clock gate the LVT cell of twice the drive, so the gated branches start sooner
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# Give every clock gate the LVT cell of four times the drive
+# A gate drives up to 8 registers without a tree of its own. With ICGx2, gates of u_bin and the broadcast registers
+# gave their clock pins 63.9 to 103.9 ps of slew at TT on the routed wires, against the limit of 60 (run top-route-5)
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
@@ -53,13 +55,15 @@ foreach port {clk pclk} {
   }
 
   # Group the ungated registers and the SRAMs the same way, behind a buffer of about a gate's delay
-  lappend local_nets {*}[group_registers $clock_net $ungated [expr {60 * $micron}] 1 BUFx4_ASAP7_75t_L]
+  # A BUFx4 group buffer gave 80.0 ps of slew at TT on the routed wires (run top-route-5)
+  lappend local_nets {*}[group_registers $clock_net $ungated [expr {60 * $micron}] 1 BUFx8_ASAP7_75t_L]
 }
 puts "cts: [llength $local_nets] local clock nets, [llength $block_pins] block clock pins"
 
 # Build the local trees from LVT buffers, where a gate or group buffer drives more than 8 registers
 # The builder gives even 3 registers a root and a leaf level, and around an SRAM those two levels came out 80 ps late
-# Clusters of up to 30 registers within 40 um take one leaf level less than the default
+# Clusters of up to 20 registers within 30 um take one leaf level less than the default. Clusters of 30 within 40 um
+# left BUFx16f leaves at 64.8 to 80.2 ps of slew at TT on the routed wires (run top-route-5)
 set tree_nets {}
 foreach name $local_nets {
   if {[llength [loads_of [$block findNet $name]]] > 8} {
@@ -68,7 +72,7 @@ foreach name $local_nets {
 }
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -no_insertion_delay
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay
 detailed_placement
 
 # Reach the gates and group buffers from each clock pin through taps of 50 um and a trunk with a node every 80 um
