@@ -110,7 +110,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Keep a site free on each side of every new or changed cell, so that the cells beside it keep their pin access
+# The top's hold ECO stopped twice in the second iteration of its route with DRT-1231, on pins of cells that it
+# had not touched (u_apb_regs/cfg_scene[36]/SE, an SRAM's wd_in[28]), each time after about 45 minutes (run top-eco-1)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
