@@ -21,6 +21,7 @@
     "rtl/reset_sync.sv",
     "rtl/result_buffer.sv",
     "rtl/result_ram.sv",
+    "rtl/ring_centre_buffer.sv",
     "rtl/ring_east_buffer.sv",
     "rtl/ring_stage.sv",
     "rtl/ring_west_buffer.sv",
@@ -79,7 +80,8 @@
       "+test=apb +seed=7",
       "+test=apbreset +seed=8",
       "+test=corereset +seed=9",
-      "+test=ringpath +seed=11"
+      "+test=ringpath +seed=11",
+      "+test=ringmerge +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,14 +21,17 @@ module buru_tlas_tb;
   localparam logic [23:0] NO_INDEX = 24'hFF_FFFF;
 
   // Bounds from the specification
+  // The ring stage holds two flits in each of its west, centre and east skid buffers.
   localparam int RING_LATENCY_BOUND = 3;
-  localparam int LOST_FLIT_BOUND = 4;
+  localparam int LOST_FLIT_BOUND = 6;
   localparam int DONE_SLOT_BOUND = 17;
 
   // Bench limits
-  // The DONE flit's wait counts from its last bin record, so the bench adds the ring stage's
-  // own latency to the specification's 17 cycles for a free slot.
-  localparam int DONE_LATENCY_BOUND = DONE_SLOT_BOUND + RING_LATENCY_BOUND;
+  // The DONE flit's wait counts from its last bin record. It may become ready one edge after that
+  // record, takes a slot at the ring input within the specification's 17 cycles, and then needs
+  // the ring stage's own latency to reach the pin.
+  localparam int DONE_READY_DELAY = 1;
+  localparam int DONE_LATENCY_BOUND = DONE_READY_DELAY + DONE_SLOT_BOUND + RING_LATENCY_BOUND;
   localparam int REPORTED_ERRORS = 12;
   localparam int STOP_ERRORS = 200;
   localparam int STALL_CYCLES = 40000;
@@ -2187,7 +2190,7 @@ module buru_tlas_tb;
       fail("a DONE flit left the ring while ring_out_ready was low");
     end
 
-    // Two more builds finish while both east entries and the DONE register are taken
+    // Two more builds finish while their DONE flits fill the centre and east entries
     $display("cycle %0d: ring phase with a build finishing behind a held DONE flit", cycle);
     new_build(30, GEN_NORMAL, copy_ctrl[15:8], copy_scene, third);
     send_build(third, 1000);
@@ -2200,6 +2203,22 @@ module buru_tlas_tb;
     end
     ring_ready_pattern = random_pattern(100);
     wait_idle(2000, "held DONE flits");
+
+    // A build finishes while the previous DONE flit waits behind a full ring stage
+    $display("cycle %0d: ring phase with a build finishing behind a DONE flit that the full stage holds back", cycle);
+    ring_ready_pattern = random_pattern(0);
+    new_build(20, GEN_NORMAL, copy_ctrl[15:8], copy_scene, first);
+    send_build(first, 1000);
+    new_build(15, GEN_NORMAL, copy_ctrl[15:8], copy_scene, second);
+    send_build(second, 1000);
+    send_foreign(LOST_FLIT_BOUND);
+    wait_state(second, STATE_WRITTEN, 5000);
+    wait_cycles(30);
+    if (builds[first].state != STATE_WRITTEN || builds[second].state != STATE_WRITTEN) begin
+      fail("a DONE flit left the ring while ring_out_ready was low");
+    end
+    ring_ready_pattern = random_pattern(100);
+    wait_idle(2000, "DONE flits behind a full ring stage");
     $display("ring: longest west-to-east latency %0d cycles, longest DONE wait %0d cycles, %0d saturated stalls",
              max_ring_latency, max_done_latency, saturated_low_cycles);
   endtask
@@ -2646,11 +2665,15 @@ module buru_tlas_tb;
       test_core_reset();
     end else if (test_name == "ringpath") begin
       test_ring_path();
+    end else if (test_name == "ringmerge") begin
+      test_ring_merge();
     end else begin
       stop_failed({"unknown test ", test_name});
     end
     if (test_name == "ringpath") begin
       path_finish();
+    end else if (test_name == "ringmerge") begin
+      path_merge_finish();
     end else begin
       finish_test();
     end
