@@ -14,8 +14,9 @@ build/pictures/xform_tile_%.def: $(TILE)/%.odb flow/common/write_def.tcl
 	mkdir -p build/pictures
 	PICTURE_DB=$< PICTURE_DEF=$@ $(OPENROAD) flow/common/write_def.tcl
 
+# The top's pictures leave out filler and decap cells
 build/pictures/buru_tlas_%.def: $(TOP)/%.odb flow/common/write_def.tcl
 	mkdir -p build/pictures
-	PICTURE_DB=$< PICTURE_DEF=$@ $(OPENROAD) flow/common/write_def.tcl
+	PICTURE_DB=$< PICTURE_DEF=$@ PICTURE_FILLERS=off $(OPENROAD) flow/common/write_def.tcl
 
 pictures: runs/pictures/xform_tile_5_place.png runs/pictures/buru_tlas_5_place.png
