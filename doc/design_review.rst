@@ -245,8 +245,9 @@ signed off yet.
        repaired global route M4 in the window is at 86.7% and 12 overflows
        remain (run top-grt-7). Routed in detail from that global route with
        the gate unmet: no router violation after 8 iterations in 49 min
-       (run top-route-4). Sign-off's routing, LVS and DRC items not run on
-       it yet. Open.
+       (run top-route-4), and again from the resistance-aware global route
+       after 9 iterations in 68 min (run top-route-5). Sign-off's routing,
+       LVS and DRC items not run on either yet. Open.
    * - C-2
      - 77,429 V6.S and 1,294 M6.W.2 markers over the whole die from the
        grid's M5 to M8 via stacks.
@@ -272,13 +273,21 @@ signed off yet.
        their own.
      - Runs tile-views-1 and top-cts-7: on the placement estimate the latest
        register is at 536.4 ps and skew 39.3 ps at SS (54.0 at FF); 522.4
-       and 37.4 ps in run top-cts-8. Not yet routed. Open.
+       and 37.4 ps in run top-cts-8. On the extracted route of run
+       top-route-5 the trunk stages came out longer than the estimate, and
+       branches 129 ps apart at FF broke hold between neighbours; 42 clock
+       pins were over 60 ps of slew at TT, 37 after the threshold swaps
+       (run top-eco-1). The tree now uses ICGx4 gates, BUFx8 group buffers
+       and smaller leaf clusters; not yet routed. Open.
    * - C-5
      - Setup -45.0 ps at SS on ``rsp_data`` into ``u_stage/return_data`` and
        -6.6 ps on ``req_addr[46]``.
      - medium
-     - None yet beyond the views of C-4.
-     - Open.
+     - None yet beyond the views of C-4. The routed ECO stage now sizes
+       cells for setup before its hold repair.
+     - On the extracted route of run top-route-5, ``rsp_data`` into
+       ``u_stage`` misses by 14.0 ps and ``req_addr`` by 30.6 ps at SS
+       (run top-eco-1). Open.
    * - C-6
      - Hold -29.1 ps at FF on 44 endpoints between the dispatcher's broadcast
        register and its centre copy.
@@ -289,6 +298,10 @@ signed off yet.
      - The ECO stage's trial on the routed tile (run eco-hold-1). At global
        route the top misses hold by 40.9 ps at FF on scan links whose clock
        branches, balanced at SS, lie 108 ps apart at FF (run top-grt-7).
+       On the extracted route of run top-route-5 hold misses by 39.2 ps at
+       FF on 225 endpoints; the ECO inserted 303 cells, and its route
+       stopped twice on DRT-1231 at pins of untouched cells beside new ones
+       (run top-eco-1). The ECO now keeps a site free beside each new cell.
        Open.
    * - C-7
      - 766 slew misses at SS on buffer chains of long nets.
@@ -307,8 +320,12 @@ signed off yet.
      - Bench run ringpath passes. Fences stop global placement (run
        top-place-10), so placement still misses (-48.2 ps, run top-place-13);
        after the tree every ring port register stands within 9.4 um of its
-       pin and the ring paths pass at SS (run top-cts-9). Not yet routed.
-       Open.
+       pin and the ring paths pass at SS (run top-cts-9). Routed (run
+       top-route-5), the one-cycle path from the west buffer through the
+       centre's take and merge to the east buffer missed by 133.1 ps at SS
+       (run top-eco-1), so the centre got a skid buffer of its own and a
+       flit now crosses in 3 cycles (run ring-centre-1, bench run
+       ringmerge). Not yet timed after routing. Open.
    * - C-9
      - Flat timing gave -147.4 ps on a path that sign-off timed at -45.0 ps.
      - medium

@@ -1,0 +1,60 @@
+Top with the ring's centre register, through detailed route (runs top-place-18 to top-route-6)
+============================================================================================
+
+The top ran again from synthesis on the RTL of run ring-centre-1, whose
+ring stage has a skid buffer in the centre, with the clock tree's ICGx4
+gates, BUFx8 group buffers and leaf clusters of 20 registers within 30 um
+(run top-eco-1 gives the reasons). It ran in a build folder of its own,
+with the tile's current databases copied in, so its tile stages were skipped
+by their signatures. ``make build/buru_tlas/6_2_grt.odb`` took 69 min from
+synthesis to global route (placement 26 min, clock tree 5 min, global route
+33 min), and ``make build/buru_tlas/6_2_route.odb`` 59 min 38 s.
+
+Synthesis gave 33,339 cells with 8,822 flops (4,606.5 um2; LVT 30.3%, RVT
+39.8%, SLVT 29.9%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-18
+     - top-cts-12
+     - top-grt-10
+   * - Setup WNS at SS (ps)
+     - -9.3
+     - -3.4
+     - +7.5
+   * - Setup TNS (ps)
+     - -17.2
+     - -3.4
+     - 0
+   * - Hold WNS at SS / FF (ps)
+     -
+     - +4.9 / -2.0
+     - +8.6 / -0.8
+   * - Clock insertion at SS, mean and range over the top's registers (ps)
+     -
+     - 505.9 (490.7 to 524.6)
+     -
+   * - Skew over every register at SS / FF, tree estimate (ps)
+     -
+     - 33.9 / 62.3
+     -
+
+Placement utilization is 63.7%. The global route's first pass left 6
+overflows (``1 / 0 / 6``) and read -155.3 ps of setup before repair, which
+resized 781 cells, inserted 557 buffers for slew and capacitance and 598
+hold buffers, and ended with ``GRT-0115`` (congestion left) on its
+incremental route.
+
+Detailed route (run top-route-6)
+--------------------------------
+
+The router's violations after each iteration were 34,333, 6,144, 4,834,
+340, 54, 11, 6, 4, 4 and 0, on 14 threads with a peak of 30.7 GB. The
+routed top has 1,418,457 um of wire and 758,208 vias.
+
+.. image:: pictures/buru_tlas_6_2_route.png
+
+The picture leaves out filler and decap cells: tiles are the white boxes,
+SRAMs green, and the top's cells coloured by threshold voltage.

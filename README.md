@@ -17,19 +17,17 @@ GDS and signed off (SIGNOFF PASS, run tile-signoff-6), rebuilt from the
 committed flow with its routing settings set in the build
 (`runs/tile-signoff-6.rst`). The last top with a sign-off run, on the RTL of commit 5f4a2b9, had
 243 router violations left and failed it (runs top-route-3 and
-top-signoff-2). A closure pass on the current RTL, with the ring stage split
-at its edges, a corrected supply grid, a 30 um spine, `clk` over the tiles'
-mean and tapped tile clock pins, is routed in detail with no router
-violation in 49 min (run top-route-4, `runs/top-place-16.rst`), but misses
-setup by 113.5 ps and hold by 63.8 ps on its extracted wires before the
-routed ECO stage, and has no sign-off run yet. The same flow with
-resistance-aware layers at global route, on the rebuilt tile's views, meets
-setup (+6.9 ps at SS) and reads -1.0 ps of hold at FF after repair at global
-route, and routes in detail with no router violation in 68 min (runs
-top-grt-9 and top-route-5, `runs/top-grt-9.rst`). That route has not been
-extracted, timed or signed off; see Status.
+top-signoff-2). Routed again on the RTL of commit 8d265d9, the top
+missed setup by 133.1 ps at SS on its extracted wires, on the ring's
+one-cycle crossing of the die from the west skid buffer through the centre
+to the east one (run top-eco-1). The ring stage now has a third skid buffer
+in the centre (run ring-centre-1), and the top with it is routed in detail
+with no router violation in 59 min 38 s (run top-route-6,
+`runs/top-route-6.rst`). On its extracted wires the ring's paths pass with
++37.2 ps at SS, and 22 endpoints miss setup at SS by up to 47.0 ps before
+its ECO stage; see Status.
 
-![Routed top level (run top-route-3): tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_final.png)
+![Routed top level (run top-route-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_2_route.png)
 
 ## Targets and measured results
 
@@ -155,6 +153,24 @@ Closed:
   check shown failing on a planted error (`[[fault]]` entries,
   `runs/top-models-1.rst`). These ran on the layout of run top-route-3.
 Open, with what was measured:
+- The top on the current RTL (runs top-place-18 to top-route-6,
+  `runs/top-route-6.rst`): global route +7.5 ps setup at SS and -0.8 ps
+  hold at FF after repair, 6 overflows in the first pass; detailed route
+  with no router violation after 10 iterations. Its ECO stage found 18
+  clock pins over 60 ps of slew at TT (42 on run top-route-5) and 17 after
+  the threshold swaps, setup -63.9 ps and hold -44.1 ps at FF before its
+  repairs. Without the ring, the setup misses are the `rsp_data` inputs
+  into `u_stage` (-47.0 ps), the tiles' results into `u_collect` (-40.6 ps,
+  14 endpoints) and the dispatcher's broadcast into its centre copy
+  (-15.7 ps). Its M4 and M6 in the spine window hold 92.3% and 95.3% of
+  their free tracks against the 85% gate (`make window-congestion`),
+  though it routed clean
+  ([congestion map](runs/pictures/buru_tlas_congestion_route6.png)).
+- The ECO stage on run top-route-5 (run top-eco-1) stopped twice in its
+  incremental route on `DRT-1231` at pins of cells that it had not touched,
+  after about 45 minutes each; its hold misses came from clock branches
+  129 ps apart at FF, with routed trunk stages longer than the tree's
+  estimate. The stage now keeps a site free beside each new cell.
 - The top fails sign-off (run top-signoff-2, every failing item in
   `signoff/pending`): setup -45.0 ps at SS on 84 endpoints, hold -29.1 ps
   at FF on 44, 766 slew misses at SS, clock slew up to 129.9 ps at TT on 91
@@ -246,7 +262,11 @@ Open, with what was measured:
   SLVT 27.2% (tile) and 17.6% (top), a third of M7 free with no wire or
   supply in its stripes, all 258 ring pin pairs matched, channels at most
   9.950 um, die aspect 2.04.
-- `make signoff` end to end (both levels from a clean checkout) has not run.
+- `make signoff` end to end (both levels from a clean checkout) has not run
+  to its end. Started in a new clone of commit 8d265d9, it built the tile
+  from synthesis to its views in 40 min 38 s, with views equal byte for
+  byte to those of run tile-signoff-6, and was stopped in the top's
+  placement when the ring stage's RTL changed (`runs/build-signatures.rst`).
   With the tile's views rewritten (run tile-views-1), every stage of the top
   is out of date and reruns from synthesis; the tile's routed
   stages are current by their signatures. The target now also runs
