@@ -669,6 +669,50 @@ without fill, taps or macros.
      -
      -
      - ring-centre-1
+   * - top-place-18
+     - top
+     - 348b935
+     - placement
+     - -9.3
+     - -17.2
+     -
+     -
+     -
+     - 4,606.5 (synthesis)
+     - top-route-6
+   * - top-cts-12
+     - top
+     - 348b935
+     - clock tree
+     - -3.4
+     - -3.4
+     - -2.0
+     -
+     -
+     -
+     - top-route-6
+   * - top-grt-10
+     - top
+     - 348b935
+     - global route with repair
+     - +7.5
+     - 0
+     - -0.8
+     - 6 (first pass)
+     -
+     -
+     - top-route-6
+   * - top-route-6
+     - top
+     - 348b935, on top-grt-10
+     - detailed route; ECO stage's extraction
+     - -63.9 (extracted, before ECO)
+     -
+     - -44.1 (extracted, before ECO)
+     -
+     - 0
+     -
+     - top-route-6
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

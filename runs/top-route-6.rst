@@ -58,3 +58,55 @@ routed top has 1,418,457 um of wire and 758,208 vias.
 
 The picture leaves out filler and decap cells: tiles are the white boxes,
 SRAMs green, and the top's cells coloured by threshold voltage.
+
+Extracted timing before the ECO
+-------------------------------
+
+The ECO stage's extraction of this route (``make
+build/buru_tlas/6_3_eco.odb``)::
+
+  clock_pins_over_limit_before 18
+  clock_pins_over_limit_after 17
+  hold_wns_before_slow_ps -40.2
+  setup_wns_before_slow_ps -63.9
+  hold_wns_before_fast_ps -44.1
+  setup_wns_before_fast_ps 169.9
+
+The worst clock pins read 68.2 ps of slew at TT (BUFx16f leaves of
+``u_broadcast_centre``), against 103.9 ps on run top-route-5. Timed at SS
+alone in a session of its own on the same database and SPEF, the ring's
+worst path through the centre buffer has +37.2 ps (``u_ring/u_west/read_entry``
+to ``u_ring/u_centre/cmd_flit[207]``), where run top-route-5 missed by
+133.1 ps. That session found 22 endpoints missing setup, against the
+stage's two-corner session's -63.9 ps, a difference that was not looked
+into:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst (ps)
+   * - ``rsp_data`` inputs
+     - ``u_stage/return_data``
+     - 3
+     - -47.0
+   * - tile results
+     - ``u_collect/merge_fields``
+     - 14
+     - -40.6
+   * - ``u_dispatcher``
+     - ``u_broadcast_centre``
+     - 5
+     - -15.7
+
+Spine window
+------------
+
+``make track-budget`` on the routed database and ``make
+window-congestion`` read M4 at 92.3% and M6 at 95.3% of their free tracks
+in the spine window (x = 181.7 to 225.1 um, y = 168.2 to 181.7 um), against
+the 85% gate, with M2 at 52.4%; the router still ended with no violation.
+
+.. image:: pictures/buru_tlas_congestion_route6.png
