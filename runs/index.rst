@@ -713,6 +713,17 @@ without fill, taps or macros.
      - 0
      -
      - top-route-6
+   * - top-eco-2
+     - top
+     - 348b935, on top-route-6
+     - ECO stage: setup sizing, hold repair, incremental route, threshold swaps
+     - +5.3 (extracted)
+     -
+     - -4.6 (extracted)
+     -
+     - 0
+     -
+     - top-route-6
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

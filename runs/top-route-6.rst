@@ -110,3 +110,26 @@ in the spine window (x = 181.7 to 225.1 um, y = 168.2 to 181.7 um), against
 the 85% gate, with M2 at 52.4%; the router still ended with no violation.
 
 .. image:: pictures/buru_tlas_congestion_route6.png
+
+ECO stage (run top-eco-2)
+-------------------------
+
+``make build/buru_tlas/6_3_eco.odb`` then ran to its end in 67 min 12 s.
+The setup sizing took the worst setup on the extracted wires from -63.9 to
++5.8 ps (35 cells resized, 11 of them up and 24 in threshold). The hold
+repair inserted 291 cells and ended at +0.3 ps on its estimate
+(``RSZ-0064``, short of the 5 ps margin). With a free site beside each new
+or changed cell, the incremental route of 1,056 nets (394 of them on
+abutting cells) ended clean without ``DRT-1231``: 2,105, 113, 47, 2, 2 and
+0 violations, in 52 min 57 s at a peak of 33.4 GB. From its report::
+
+  hold_wns_after_slow_ps 5.7
+  setup_wns_after_slow_ps 5.3
+  hold_wns_after_fast_ps -5.6
+  setup_wns_after_fast_ps 169.8
+  eco timing: round 1, 0 setup and 9 hold endpoints missed, 0 and 12 cells swapped
+  eco timing: after setup 5.3 ps, hold -4.6 ps
+
+One hold endpoint at FF stays at -4.6 ps after the threshold swaps. The
+clock-slew phase swapped four BUFx16f leaves and left 17 clock pins over
+60 ps at TT, up to 67.2 ps, which sign-off will count.
