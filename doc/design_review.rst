@@ -246,8 +246,9 @@ signed off yet.
        remain (run top-grt-7). Routed in detail from that global route with
        the gate unmet: no router violation after 8 iterations in 49 min
        (run top-route-4), and again from the resistance-aware global route
-       after 9 iterations in 68 min (run top-route-5). Sign-off's routing,
-       LVS and DRC items not run on either yet. Open.
+       after 9 iterations in 68 min (run top-route-5). On the top of run
+       top-route-6 sign-off's routing and LVS items pass (run
+       top-signoff-3); its DRC had not finished when this was written.
    * - C-2
      - 77,429 V6.S and 1,294 M6.W.2 markers over the whole die from the
        grid's M5 to M8 via stacks.
@@ -262,7 +263,8 @@ signed off yet.
        staging SRAMs and the south tile row that had no strap.
      - high
      - The core straps run to 0.5 um from an SRAM's top and bottom.
-     - Not measured again; needs a routed top.
+     - Run top-signoff-3: 1.93% on VDD and 1.69% on VSS, and the ir item
+       passes.
    * - C-4
      - Flat insertion 646.6 ps against 595 and skew 269.5 ps against 100:
        the tile registers' clock arrives about 111 ps after the top's.
@@ -287,7 +289,9 @@ signed off yet.
        cells for setup before its hold repair.
      - On the extracted route of run top-route-5, ``rsp_data`` into
        ``u_stage`` misses by 14.0 ps and ``req_addr`` by 30.6 ps at SS
-       (run top-eco-1). Open.
+       (run top-eco-1). After the ECO stage of run top-eco-2, sign-off
+       finds -1.7 ps at SS on 2 endpoints, ``rsp_data[38]`` into
+       ``u_stage`` (run top-signoff-3). Open.
    * - C-6
      - Hold -29.1 ps at FF on 44 endpoints between the dispatcher's broadcast
        register and its centre copy.
@@ -301,8 +305,9 @@ signed off yet.
        On the extracted route of run top-route-5 hold misses by 39.2 ps at
        FF on 225 endpoints; the ECO inserted 303 cells, and its route
        stopped twice on DRT-1231 at pins of untouched cells beside new ones
-       (run top-eco-1). The ECO now keeps a site free beside each new cell.
-       Open.
+       (run top-eco-1). The ECO now keeps a site free beside each new cell,
+       and on the next top its route ended clean (run top-eco-2); sign-off
+       finds -4.6 ps at FF on 1 endpoint (run top-signoff-3). Open.
    * - C-7
      - 766 slew misses at SS on buffer chains of long nets.
      - medium

@@ -724,6 +724,17 @@ without fill, taps or macros.
      - 0
      -
      - top-route-6
+   * - top-signoff-3
+     - top
+     - 348b935, on top-eco-2
+     - sign-off run (drc and later items unfinished at the time of the record)
+     - -1.7
+     - -3.3
+     - -4.6
+     -
+     -
+     -
+     - top-signoff-3
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

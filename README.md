@@ -21,11 +21,14 @@ top-signoff-2). Routed again on the RTL of commit 8d265d9, the top
 missed setup by 133.1 ps at SS on its extracted wires, on the ring's
 one-cycle crossing of the die from the west skid buffer through the centre
 to the east one (run top-eco-1). The ring stage now has a third skid buffer
-in the centre (run ring-centre-1), and the top with it is routed in detail
-with no router violation in 59 min 38 s (run top-route-6,
-`runs/top-route-6.rst`). On its extracted wires the ring's paths pass with
-+37.2 ps at SS, and 22 endpoints miss setup at SS by up to 47.0 ps before
-its ECO stage; see Status.
+in the centre (run ring-centre-1). The top with it routes clean and its
+ECO stage ends clean (runs top-route-6 and top-eco-2,
+`runs/top-route-6.rst`). Its sign-off run (run top-signoff-3,
+`runs/top-signoff-3.rst`) passes LVS, routing and static IR drop (1.93% on
+VDD against 2%), and misses setup by 1.7 ps on 2 endpoints, hold by 4.6 ps
+on 1, clock slew at TT on 15 pins (67.2 ps against 60) and signal slew at
+SS on 53 pins; its DRC and the later items had not finished when this
+was written. See Status.
 
 ![Routed top level (run top-route-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_2_route.png)
 
@@ -37,7 +40,7 @@ Figures name the run that made them; run records are in `runs/`.
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
 | Clock, tile | 1.0 GHz at SS | +34.4 ps setup at SS, +17.5 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-6.rst` |
-| Clock, top | 1.0 GHz at SS | -45.0 ps setup at SS on 84 endpoints and -29.1 ps hold at FF on 44, routed and extracted | `runs/top-signoff-2.rst` |
+| Clock, top | 1.0 GHz at SS | -1.7 ps setup at SS on 2 endpoints and -4.6 ps hold at FF on 1, routed and extracted | `runs/top-signoff-3.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
@@ -48,7 +51,7 @@ Figures name the run that made them; run records are in `runs/`.
 | Clock insertion and skew | at most 595 ps and 100 ps | 646.6 ps at the latest register and 269.5 ps of skew at SS, 192.8 ps of skew at FF, in flat timing of the routed top with its tiles under sign-off's constraints | `runs/flat-timing-1.rst` |
 | Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 5.2 ps, on the layout of run top-route-3 | `runs/top-models-1.rst` |
 | Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup and hold on every ring path with at least 127.7 ps | `runs/top-models-1.rst` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 4.72% on VDD and 2.48% on VSS | `runs/tile-signoff-2.rst`, `runs/top-signoff-2.rst` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 1.93% on VDD and 1.69% on VSS, passing | `runs/tile-signoff-2.rst`, `runs/top-signoff-3.rst` |
 
 ## Test command
 
