@@ -18,7 +18,7 @@ Items, in the order the run reported them:
      - Against run top-signoff-2
    * - size, structure, placement, equiv, design, grid, crossings, rtl,
        power, parasitics, corners, bench, coverage, exceptions,
-       constrained, sdc, macros, gatesim
+       constrained, sdc, macros, gatesim, mutants
      - PASS
      - as before
    * - lvs
@@ -66,8 +66,9 @@ From the run's own lines::
           fail slew/func/TT: 67.198 ps (at most 60), u_broadcast_centre/out_data[485]$_DFF_P_/CLK; 15 of 8822 pins over
   FAIL  routing      6 of 7 items passed, 2583 s
   PASS  gatesim      24 of 24 items passed, 2680 s
+  PASS  mutants      2 of 2 items passed, 3821 s
 
-Not finished when this record was written (at 51 minutes into the run):
-drc, mutants, levels, goals, faults and record, and so the run's verdict.
+Not finished when this record was written (at 64 minutes into the run):
+drc, levels, goals, faults and record, and so the run's verdict.
 Flat timing, the target check, the model views and the hand-off checks
 were not run on this top.
