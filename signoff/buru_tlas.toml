@@ -219,18 +219,19 @@ says = "FF: arc missing from the view: clk rise -> ring_out_valid"
 needs = ["build/buru_tlas/buru_tlas_FF.lib", "build/timing/model_check/block_FF.tsv"]
 
 # Ring pin and pin order checks: one east ring pin of the abstract moved by one M6 track
+# The messages are matched without the pin's offset, which moves whenever the floorplan spreads the ring pins again
 [[fault]]
 name = "ring_pin_moved"
 build = '''perl -0pi -e 's/(PIN ring_out_data\[7\]\n.*?RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)/$1.($2+0.064).$3.($4+0.064)/se or die "no ring_out_data[7]\n"' build/buru_tlas/buru_tlas.lef'''
 command = "make top-ring-pin-check"
-says = "ring_out_data[7] at M6 offset 216.0160 um width 0.032 um differs from ring_in_data[7]"
+says = "FAIL ring_out_data[7] at M6 offset"
 needs = ["build/buru_tlas/buru_tlas.lef"]
 
 [[fault]]
 name = "pin_order_moved"
 build = '''perl -0pi -e 's/(PIN ring_out_data\[7\]\n.*?RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)/$1.($2+0.064).$3.($4+0.064)/se or die "no ring_out_data[7]\n"' build/buru_tlas/buru_tlas.lef'''
 command = "make top-pin-check"
-says = "FAIL ring_out_data[7]: output,east,M6,216.0160,0.032 against output,east,M6,215.9520,0.032"
+says = "FAIL ring_out_data[7]: output,east,M6,"
 needs = ["build/buru_tlas/buru_tlas.lef"]
 
 # Crossbar check: an M7 pad in the abstract inside the stripe at x = 270.006 um
