@@ -735,6 +735,28 @@ without fill, taps or macros.
      -
      -
      - top-signoff-3
+   * - top-models-2
+     - top
+     - 2fe5c4c and 5009bd0, on top-eco-2
+     - timing views, arc check, abstract checks, abutted ring (pin order fails)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-models-2
+   * - flat-timing-2
+     - top and tile
+     - 2fe5c4c, on top-signoff-3 and tile-signoff-6
+     - flat timing under sign-off's constraints
+     - -125.1
+     - -4,927.2
+     - -4.6
+     -
+     -
+     -
+     - flat-timing-2
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
