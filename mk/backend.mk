@@ -101,9 +101,31 @@ $(eval $(call stage_signature,$(TOP)/6_2_ring,flow/buru_tlas/ring_eco.tcl $(COMM
 $(TOP)/6_2_ring.odb: $(TOP)/6_2_route.odb $(TOP)/6_2_ring.sig
 	$(call backend_openroad,8) flow/buru_tlas/ring_eco.tcl 2>&1 | tee $(TOP)/6_2_ring.log
 
+# Close the misses that the first round left, on its database, see flow/buru_tlas/eco_close.tcl
+# The threshold swaps of the first round then run again in a folder of their own, since their script writes
+# 6_3_eco.odb under the build folder that it is given
+$(eval $(call stage_signature,$(TOP)/6_4_eco,flow/buru_tlas/eco_close.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
+$(TOP)/6_4_eco.odb: $(TOP)/6_3_eco.odb $(TOP)/6_4_eco.sig
+	$(call backend_openroad,8) flow/buru_tlas/eco_close.tcl 2>&1 | tee $(TOP)/6_4_eco.log
+	rm -rf $(TOP)/6_4_swaps
+	mkdir -p $(TOP)/6_4_swaps
+	BUILD_DIR=$(TOP)/6_4_swaps ECO_PHASE=decide ECO_TIMING_SOURCE=$(TOP)/6_4_close.odb ECO_TIMING_SPEF=$(TOP)/6_4_close.spef \
+	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_4_eco.log
+	BUILD_DIR=$(TOP)/6_4_swaps ECO_PHASE=apply ECO_TIMING_SOURCE=$(TOP)/6_4_close.odb \
+	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_4_eco.log
+	mv $(TOP)/6_4_swaps/6_3_eco.odb $@
+
+# The finishing script reads 6_3_eco.odb in the build folder that it is given, so it runs in a folder of its own
+# whose 6_3_eco.odb is the closing round's database
 $(eval $(call stage_signature,$(TOP)/6_final,flow/common/finish.tcl $(COMMON) $(TOP_SDC)))
-$(TOP)/6_final.odb: $(TOP)/6_3_eco.odb $(TOP)/6_final.sig
-	$(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
+$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(TOP)/6_final.sig
+	rm -rf $(TOP)/6_final_run
+	mkdir -p $(TOP)/6_final_run
+	ln -s ../6_4_eco.odb $(TOP)/6_final_run/6_3_eco.odb
+	BUILD_DIR=$(TOP)/6_final_run $(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
+	rm $(TOP)/6_final_run/6_3_eco.odb
+	mv $(TOP)/6_final_run/6_final.* $(TOP)/
+	rmdir $(TOP)/6_final_run
 
 # The SRAMs have no layout of their own and stay empty cells in the stream
 $(TOP)/6_final.gds: export GDS_ALLOW_EMPTY := fake.*
