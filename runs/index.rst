@@ -735,6 +735,17 @@ without fill, taps or macros.
      -
      -
      - top-signoff-3
+   * - top-drc-1
+     - top
+     - 2fe5c4c, on top-eco-2
+     - sign-off's drc group alone, 337 of 1,682 windows
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules
+     -
+     - top-signoff-3
    * - top-models-2
      - top
      - 2fe5c4c and 5009bd0, on top-eco-2

@@ -72,3 +72,24 @@ Not finished when this record was written (at 64 minutes into the run):
 drc, levels, goals, faults and record, and so the run's verdict.
 Flat timing, the target check, the model views and the hand-off checks
 were not run on this top.
+
+DRC of the same layout (run top-drc-1)
+--------------------------------------
+
+The session that ran top-signoff-3 ended before its drc item did, so the
+drc group ran again by itself on the same GDS (``6_final.gds`` of run
+top-eco-2), at six jobs::
+
+  signoff run signoff/buru_tlas.toml --only drc --out build/exp/drc-route6 -j 6
+
+It found no marker outside the rules that stock blocks break too, on the
+same 337 of 1,682 windows. The grid's V6.S and M6.W.2 markers and the
+spine window's markers of run top-signoff-2 are gone::
+
+  FAIL  drc          3 of 4 items passed, 2570 s
+          fail pending/*: nothing fails under the pending row buru_tlas:drc: remove the row
+          note: the deck ran on 337 of the die's 1682 windows; --seed draws others
+          note: 203928 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The drc pending row is removed. Levels, goals, faults and the record item
+of top-signoff-3 were not run on this layout.
