@@ -248,7 +248,7 @@ signed off yet.
        (run top-route-4), and again from the resistance-aware global route
        after 9 iterations in 68 min (run top-route-5). On the top of run
        top-route-6 sign-off's routing and LVS items pass (run
-       top-signoff-3); its DRC had not finished when this was written.
+       top-signoff-3), and so does its DRC (run top-drc-1).
    * - C-2
      - 77,429 V6.S and 1,294 M6.W.2 markers over the whole die from the
        grid's M5 to M8 via stacks.
@@ -257,7 +257,9 @@ signed off yet.
        M5 to M8 connection.
      - Sign-off's drc group on the clock-tree database of run top-grt-4
        with fill: no V6.S or M6.W.2 marker and no rule beyond the stock
-       ones on 337 windows. Not yet routed.
+       ones on 337 windows. On the routed top of run top-eco-2 the drc
+       group finds no marker beyond the stock rules either (run
+       top-drc-1).
    * - C-3
      - Static drop of 4.72% on VDD against the top's 2%, in rows between the
        staging SRAMs and the south tile row that had no strap.
@@ -280,7 +282,11 @@ signed off yet.
        branches 129 ps apart at FF broke hold between neighbours; 42 clock
        pins were over 60 ps of slew at TT, 37 after the threshold swaps
        (run top-eco-1). The tree now uses ICGx4 gates, BUFx8 group buffers
-       and smaller leaf clusters; not yet routed. Open.
+       and smaller leaf clusters. Routed with them, flat timing gives an
+       insertion of 586.1 ps at SS, and skew of 124.9 ps at SS and 96.8 ps
+       at FF, between ``u_bin/capture_morton[10]`` at 461.2 ps and the
+       broadcast registers at up to 586.1 ps, all within the top's own
+       tree (run flat-timing-2). Open.
    * - C-5
      - Setup -45.0 ps at SS on ``rsp_data`` into ``u_stage/return_data`` and
        -6.6 ps on ``req_addr[46]``.
@@ -313,7 +319,11 @@ signed off yet.
      - medium
      - Slew and capacitance repaired at global route with a 25% margin.
      - Run top-grt-4 found 1,771 slew misses at global route and inserted 818
-       buffers; not measured on a routed top. Open.
+       buffers. On the routed top of run top-eco-2, 53 pins miss at SS, all
+       on the broadcast's long nets into the tiles (run top-signoff-3). The
+       closing ECO sizes up the drivers of every net over 290 ps at SS
+       (run top-eco-3). The tile pins on those nets see up to 580 ps,
+       which no view limits; see C-9.
    * - C-8
      - The ring's port registers stand about 290 um from their pins, and
        ``ring_out_valid`` missed by 54.5 ps at placement.
@@ -336,4 +346,11 @@ signed off yet.
      - medium
      - Flat timing reads sign-off's own constraints; its budgets had counted
        from a mean arrival over the tile registers too.
-     - Run flat-timing-1: the same path now reads -45.0 ps in both.
+     - Run flat-timing-1: the same path now reads -45.0 ps in both. On the
+       top of run top-eco-2, flat timing reads sign-off's effective
+       constraints and the same -1.7 ps on ``rsp_data[38]``, but misses
+       setup by 125.1 ps at SS on 142 broadcast bits into the tiles, which
+       sign-off times at +59.8 ps. The broadcast reaches the tiles' input
+       hold buffers at up to 580 ps of slew, which the tile views, with
+       scalar input arcs, do not model and no limit catches (run
+       flat-timing-2). Open.

@@ -24,12 +24,13 @@ if {![design_is_routed]} {
 
 # Margins against the specification's limits (ps)
 # The first round's extraction read setup 7.0 ps better than sign-off did on the same database (run top-signoff-3),
-# and its hold repair at a margin of 5 ps came out of the route 5.6 ps short at FF.
+# and its hold repair at a margin of 5 ps came out of the route 5.6 ps short at FF. A hold margin of 15 ps took 1,754
+# delay cells and 22,484 router violations after the first iteration, so 8 ps is used.
 set clock_slew_target 55.0
 set slew_target 290.0
 set slew_limit 320.0
 set setup_margin 15
-set hold_margin 15
+set hold_margin 8
 set report_file $build/6_4_close.rpt
 
 proc read_extracted {spef} {
@@ -371,7 +372,9 @@ global_connect
 check_placement -verbose
 
 # Route the changed nets in detail
-# On DRT-1231 the net of the pin without access point loses its old wires as well, and the route starts again.
+# On DRT-1231 every net of the cell or SRAM whose pin has no access point loses its old wires, and the route starts
+# again. With one net at a time, the first try of this stage stopped at the start of its third iteration twice, on
+# rd_out[38] and then rd_out[39] of u_results/gen_bank[1].gen_lane[0].u_ram, about 50 minutes each time.
 set drc_file $build/6_4_close_drc.rpt
 set drt_options [list -output_drc $drc_file -output_maze $build/6_4_close_maze.log -verbose 1]
 if {[info exists ::env(DRT_END_ITERATION)]} {
@@ -391,15 +394,23 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   foreach {line pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> owner terminal
     if {$owner eq "PIN"} {
-      set net [[$block findBTerm $terminal] getNet]
+      set nets [list [[$block findBTerm $terminal] getNet]]
     } else {
-      set net [[[$block findInst $owner] findITerm $terminal] getNet]
+      set nets {}
+      foreach iterm [[$block findInst $owner] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
     }
-    puts "eco close: route again without the wires of [$net getName], at $pin"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    puts "eco close: route again without the wires of [llength $nets] nets of $owner, at $pin"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] $net
     }
-    dict set touched [$net getName] $net
   }
 }
 if {$attempt > $attempts} {
