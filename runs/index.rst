@@ -768,6 +768,17 @@ without fill, taps or macros.
      -
      -
      - flat-timing-2
+   * - tile-slew-1
+     - tile views and top
+     - cda3520, on tile-signoff-6 and the floorplan of top-place-18
+     - tile views with a 100 ps input slew limit, top placement
+     - -43.0
+     - -43.0
+     -
+     -
+     -
+     - 6,545.5
+     - tile-slew-1
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
