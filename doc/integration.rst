@@ -6,24 +6,31 @@ instances of a top-level acceleration structure build. The GPU carries eight
 copies, one for each graphics cluster, placed in a row along the front-end
 command ring. Each copy takes build commands from its west neighbour on the
 ring, passes every other flit east, reads instance records from the L2 and
-writes leaf records back. What is seen at the ports and in the registers is defined in the Buru-TLAS interface specification, and the
-reasons behind the layout are in the Buru-TLAS design plan.
+writes leaf records back. What is seen at the ports and in the registers is
+defined in the Buru-TLAS interface specification, and the reasons behind the
+layout are in the Buru-TLAS design plan.
 
 The macro is not signed off. Every figure below names the run that produced
-it. Layout figures come from the final database of run top-route-3, and
-timing, power and IR-drop figures from its whole sign-off run, top-signoff-2.
-The supply grid and the clock tree are being reworked, so figures on them
-hold for that layout only.
+it. Layout figures come from the routed top of run top-route-6 after its ECO
+stage (run top-eco-2), and the abstract and timing models were written from
+that layout in run top-models-2. Timing, power and IR-drop figures come from
+the sign-off run of that layout, top-signoff-3. That run did not finish. Its
+drc item ran again on its own (run top-drc-1), its levels, goals, faults and
+record items were not run, and it gave no verdict. Flat timing of the macro
+with its tiles comes from run flat-timing-2. A closing ECO stage on the same
+layout (run top-eco-3) had not finished when this guide was written, and no
+figure below comes from it.
 
 Outline and orientation
 -----------------------
 
 The macro is a rectangle of 574.992 x 282.420 um (162,389 um2), long axis west
-to east, with its origin at the south-west corner. It contains twelve
-transform tiles in two rows and fourteen SRAMs. Place every copy at R0. The
-ring pins sit in the upper part of the west and east edges, so a copy mirrored
-about the x axis (MX) would no longer meet an R0 neighbour, and one mirrored
-about the y axis (MY) would put the ring input on the east edge.
+to east, with its origin at the south-west corner (abstract of run
+top-models-2). It contains twelve transform tiles in two rows and fourteen
+SRAMs. Place every copy at R0. The ring pins sit in the upper part of the west
+and east edges, so a copy mirrored about the x axis (MX) would no longer meet
+an R0 neighbour, and one mirrored about the y axis (MY) would put the ring
+input on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -48,16 +55,16 @@ about the y axis (MY) would put the ring input on the east edge.
    * - South
      - 1,414: ``req_*``, ``rsp_*``, ``wr_*``
      - M5
-     - under the logic that uses them
+     - x = 106.764 to 444.204, under the logic that uses them
    * - Over the area
      - 27 straps each of ``VDD`` and ``VSS``
      - M9
      - see Supply
 
 The ring pins are 0.032 um wide and reach 0.3 um into the macro. The north and
-south pins are 0.024 um wide. The place of every pin shape is in the pin order
-file (see Deliverables), which lists name, direction, edge, layer, offset and
-width.
+south pins are 0.024 um wide and reach 0.084 um into it, except ``clk``, which
+reaches 0.3 um. The place of every pin shape is in the pin order file (see
+Deliverables), which lists name, direction, edge, layer, offset and width.
 
 Placement in the row
 --------------------
@@ -71,14 +78,24 @@ ready runs west: ``ring_in_ready`` is an output on the west edge and
 ``ring_out_ready`` an input on the east edge.
 
 You connect only the west ring pins of copy 0 and the east ring pins of copy
-7 to the ring outside the row. A flit takes at most 3 cycles from
-``ring_in_data`` to ``ring_out_data`` of one copy, so at most 24 cycles
-through the row while every ``ring_out_ready`` is high.
+7 to the ring outside the row. Each copy's ring stage is three skid buffers
+in a row (west, centre and east), and a flit spends one cycle in each. A flit
+therefore takes exactly 3 cycles from ``ring_in_data`` to ``ring_out_data`` of
+one copy when ``ring_out_ready`` is high and no flit waits ahead of it, and 24
+cycles through the row while every ``ring_out_ready`` is high. A copy holds up
+to six flits while its ``ring_out_ready`` is low. How a DONE flit takes its
+slot among passing flits is given in the Buru-TLAS interface specification,
+section Ring flits.
 
 Ring pin matching is checked on the abstract by ``make top-ring-pin-check``,
 which fails on any west pin whose east partner differs in edge, direction,
-layer, offset or width. On an abstract written from the final database of run
-top-route-3 all 258 pairs match.
+layer, offset or width. On the abstract written from the routed top of run
+top-eco-2 all 258 pairs match (run top-models-2), and the target check finds
+the same on that database (run flat-timing-2). Two abutted copies, timed from
+the macro's timing models with both ``clk`` pins switching at once, meet setup
+at SS with at least 328.9 ps and hold at FF with at least 76.1 ps on every
+ring path, counting the earliest clock to output for hold (run
+top-models-2).
 
 Supply
 ------
@@ -86,11 +103,11 @@ Supply
 The supply pins are the macro's M9 straps, 1.6 um wide, running north to south
 from y = 2.151 to 280.269 um. Each net has 27 straps at a 21.6 um pitch, with
 centres at x = 6.16 + 21.6k um for ``VSS`` and x = 9.36 + 21.6k um for
-``VDD`` (k = 0 to 26). These are the straps of run top-route-3. The macro is
-574.992 um wide, which is not a whole number of 21.6 um pitches, so the straps
-of copy k + 1 stand 13.392 um further along the lattice than those of copy k.
-Your grid must therefore follow each copy's own straps instead of one lattice
-through the row.
+``VDD`` (k = 0 to 26). These are the straps in the abstract of run
+top-models-2. The macro is 574.992 um wide, which is not a whole number of
+21.6 um pitches, so the straps of copy k + 1 stand 13.392 um further along the
+lattice than those of copy k. Your grid must therefore follow each copy's own
+straps instead of one lattice through the row.
 
 Static IR drop is limited to 3% of the supply on each rail inside the macro,
 shared as 1% inside a tile and 2% at the top level. The macro's analysis holds
@@ -100,15 +117,19 @@ shapes. Your grid must therefore:
 - connect every one of the 54 straps, for example by carrying each strap on M9
   across the north and south edges into your own grid,
 - keep its own drop up to the straps out of the macro's 3%, since the two add,
-- carry the macro's current, 304.8 mW at the typical corner in the workload
-  run of sign-off (run top-signoff-2), which is about 435 mA at 0.7 V, or about
-  16 mA a strap, and about 3.5 A for the row of eight (derived).
+- carry the macro's current, 308.9 mW at the typical corner in sign-off's IR
+  analysis of the workload run (run top-signoff-3), which is about 441 mA at
+  0.7 V, or about 16 mA a strap, and about 3.5 A for the row of eight
+  (derived).
 
-Of the 304.8 mW, 261.8 mW is in the tiles and SRAMs, with every SRAM counted
-at 3 mW as the specification sets for IR analysis. In run top-signoff-2 the
-top level's drop was 4.72% on ``VDD`` (33 mV at a clock buffer of the bin unit
-at x = 287.7, y = 69.9 um) and 2.48% on ``VSS``, both over the 2% share, so
-the macro itself does not meet its IR limit yet.
+Of the 308.9 mW, 179.2 mW is in the twelve tiles (14.9 mW each, from the
+tile's sign-off, run tile-signoff-6), 87.5 mW in the fourteen SRAMs and
+42.2 mW in the top level's own cells. The SRAMs' figure is their own 45.5 mW
+from their typical views plus the 3 mW each that the specification adds for IR
+analysis, so the figure is on the safe side. In run top-signoff-3 the top
+level's drop was 1.93% on ``VDD`` (13.5 mV, worst at tile 2, x = 122.5,
+y = 231.3 um) and 1.69% on ``VSS`` (11.8 mV, worst at tile 11, x = 527.4,
+y = 111.1 um), both within the top level's 2% share.
 
 Crossbar tracks on M7
 ---------------------
@@ -118,17 +139,19 @@ crossbar. They are 107 stripes, each 1.8 um wide and running the full height
 of the macro, at a 5.4 um pitch from x = 0.006 um (stripe k covers x = 0.006 +
 5.4k to 1.806 + 5.4k um). They lie in the middle third between two of the
 macro's M5 strap pairs, where the floorplan keeps the tiles' and SRAMs' straps
-out too, so no supply via of the macro stands in them (Buru-TLAS design plan,
-Power grid). The stripes cover 33.5% of the macro's width. On the final
-database of run top-route-3 the target check found no signal wire and no
-supply shape of the macro on M7 inside them (run top-signoff-2).
+out too, so no supply via of the macro stands in them. The stripes cover
+33.5% of the macro's width. On the routed database of run top-eco-2 the
+target check found no signal wire and no supply shape of the macro on M7
+inside them (run flat-timing-2).
 
-The abstract obstructs M7 with the macro's own shapes only: its signal
-wires, its supply shapes and the M7 pads of its vias, 46,033 rectangles on
-the layout of run top-route-3, none of them inside a stripe. ``make
-top-crossbar-check`` reads the stripes from the database and fails on any
-M7 shape of an abstract that overlaps one (run top-models-1). Check an
-abstract that you receive the same way before you route the crossbar.
+The abstract obstructs M7 with the macro's own shapes only. These are its
+signal wires, its supply shapes and the M7 pads of its vias, 78,387
+rectangles (54,987 signal and 23,400 supply) in the abstract of run
+top-models-2, none of them inside a stripe. ``make top-crossbar-check`` reads
+the stripes from the database and fails on any M7 shape of an abstract that
+overlaps one. It passed on that abstract with all 107 stripes free (run
+top-models-2). Check an abstract that you receive the same way before you
+route the crossbar.
 
 Route the crossbar's north-to-south wires on M7 inside the stripes. Because
 574.992 um is not a whole number of 5.4 um pitches, the stripes of copy k + 1
@@ -139,51 +162,68 @@ Clocks
 ------
 
 ``clk`` is the 1.0 GHz core clock, shared with the L2 crossbar. It enters on
-the north edge at x = 253.74 um on the current floorplan (run top-place-12;
-x = 330.060 um on the layout of run top-signoff-2, whose figures follow). The macro's port budgets count from the mean
-clock arrival at its port registers, so treat the ``clk`` pin of each copy as
-a sink whose registers lie that far inside. Sign-off measured the mean over
-the 1,818 ``clk`` port registers (run top-signoff-2):
+the north edge at x = 253.740 um (abstract of run top-models-2). The macro's
+port budgets count from the mean clock arrival over the top level's own
+registers (8,366 on ``clk`` and 456 on ``pclk``, tiles and SRAMs aside), taken
+at the register nearest that mean, so treat the ``clk`` pin of each copy as a
+sink whose registers lie that far inside. The arrivals below were read from
+sign-off's timing of the routed top (run top-signoff-3). The port registers
+are the 1,820 ``clk`` and 238 ``pclk`` registers on port paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock and registers
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, mean port register arrival
-     - 485.7
-     - 365.1
-     - 296.9
-   * - ``pclk``, mean port register arrival
-     - 199.4
-     - 150.4
+   * - ``clk``, register that the budgets count from
+     - 507.4
+     - 377.2
+     - 303.2
+   * - ``clk``, port registers, mean
+     - 480.8
+     - 362.6
+     - 295.5
+   * - ``clk``, port registers, range
+     - 467.8 to 541.6
+     - 348.3 to 402.5
+     - 275.9 to 324.2
+   * - ``pclk``, register that the budgets count from
+     - 203.2
+     - 153.0
+     - 124.7
+   * - ``pclk``, port registers, mean
+     - 201.6
+     - 151.4
      - 123.1
 
 Balance the ``clk`` pins of the eight copies to one another as closely as
 your tree allows. The ring budgets of two neighbours add to exactly one
 period, so skew between their ``clk`` pins is covered only by the 30 ps setup
-and 8 ps hold uncertainty that each copy's timing already includes.
+and 8 ps hold uncertainty that each copy's timing already includes, and by
+the ring margins given under Placement in the row.
 
-These figures belong to the clock tree of run top-route-3, which is being
-rebuilt. On that tree the tile registers take their clock later than the top
-level's: the latest register sees 646.6 ps at SS against the specification's
-595 ps, and the skew over all registers is 269.5 ps at SS and 192.8 ps at FF
-against 100 ps (flat timing, run top-signoff-2).
+Inside the macro, flat timing of the routed top with its twelve tiles puts
+the latest register at 586.1 ps at SS, within the specification's 595 ps, and
+the tiles' registers at 506.6 to 558.8 ps (run flat-timing-2). The skew over
+every register is 124.9 ps at SS against 100 ps, all of it within the top
+level's own tree (``u_bin/capture_morton`` at 461.2 ps to broadcast registers
+at 586.1 ps), and 96.8 ps at FF.
 
 ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, and serves only
-the APB block. It enters on the north edge at x = 249.036 um and needs no
-balance against ``clk``. In the scan shift mode both clock pins run at
-100 MHz.
+the APB block. It enters on the north edge at x = 242.316 um (abstract of run
+top-models-2) and needs no balance against ``clk``. In the scan shift mode
+both clock pins run at 100 MHz.
 
 Port budgets
 ------------
 
 Each budget is the delay spent outside the macro, counted from the mean clock
-arrival at the port registers. The macro has the rest of the period less the
+arrival given under Clocks. The macro has the rest of the period less the
 30 ps setup uncertainty. Every input is assumed to be driven by a
-``BUFx4_ASAP7_75t_R`` and every output to drive 4 fF.
+``BUFx4_ASAP7_75t_R`` and every output to drive 4 fF. These are the
+constraints that sign-off applied in run top-signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +248,14 @@ arrival at the port registers. The macro has the rest of the period less the
      - ``pclk``
      - 45% of the period (2,250 ps)
      - 45% of the period (2,250 ps)
-   * - ``scan_in``, ``scan_out``, functional mode
-     - ``clk`` or ``pclk``
-     - 400 ps
-     - 400 ps
+   * - ``scan_in[54:0]``, ``scan_out[54:0]``, functional mode
+     - ``clk``
+     - 40% of the period (400 ps)
+     - 40% of the period (400 ps)
+   * - ``scan_in[55]``, ``scan_out[55]``, functional mode
+     - ``pclk``
+     - 40% of the period (2,000 ps)
+     - 40% of the period (2,000 ps)
    * - ``scan_in``, ``scan_out``, scan shift
      - ``clk`` or ``pclk``
      - 4.0 ns
@@ -219,8 +263,9 @@ arrival at the port registers. The macro has the rest of the period less the
 
 The ring's outputs take 650 ps outside because each one drives the abutted
 neighbour's ring input, whose own budget is 350 ps. Note that the ports are not
-met yet in every case: run top-signoff-2 missed setup by 45.0 ps on the
-``rsp_data`` inputs and by 6.6 ps on the ``req_addr[46]`` output at SS.
+all met yet. Run top-signoff-3 missed setup by 1.7 ps at SS on 2 endpoints,
+from ``rsp_data[38]`` into its staging register
+(``u_stage/return_data[38]``), and met every other port budget in both modes.
 
 Resets
 ------
@@ -246,8 +291,10 @@ Scan
 
 Every flop except the 34 of the 17 reset synchronizers is a scan flop. The
 synchronizers stay out of the chains, and ``test_mode`` bypasses them. There
-are 56 chains, each in one clock domain (run top-signoff-2, scan shift on the
-final netlist):
+are 56 chains, each in one clock domain. The tile's chains were measured on
+the placed tile (run tile-place-1), and the top level's come from the scan
+stitch of the current top's placement (run top-place-18), which has 8,788
+scan flops:
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +309,16 @@ final netlist):
      - ``clk``
      - 973
      - inverted
-   * - seven of the top level
-     - ``scan_in[54:48]``, ``scan_out[54:48]``
+   * - six of the top level
+     - ``scan_in[53:48]``, ``scan_out[53:48]``
      - ``clk``
-     - 1,117 (chains 48 to 53), 1,115 (chain 54)
+     - 1,191
      - inverted
+   * - one of the top level
+     - ``scan_in[54]``, ``scan_out[54]``
+     - ``clk``
+     - 1,188
+     - true
    * - one of the top level
      - ``scan_in[55]``, ``scan_out[55]``
      - ``pclk``
@@ -276,10 +328,10 @@ final netlist):
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` and
 ``pclk`` at 100 MHz. Each ``scan_out`` shows its ``scan_in`` after as many
 cycles as the chain has flops, inverted when that count is odd, because the
-kit's scan flop has only an inverting output. 1,117 shift cycles load or
+kit's scan flop has only an inverting output. 1,191 shift cycles load or
 unload every chain. ``make scan-shift`` flushes every chain of both levels'
 netlists in simulation, and ``make signoff-scan-shift`` does so on sign-off's
-final netlists, where all 56 chains passed in run top-signoff-2.
+final netlists. Neither has been run on the netlist of the current top.
 
 Registers
 ---------
@@ -315,17 +367,18 @@ SRAMs
      - 2
 
 These are the kit's example SRAMs. They have an abstract and a typical-only
-timing view, and no layout. In the GDS of run top-route-3 their cells are
-empty, while each of the twelve tiles carries its full layout. Timing through
-them is an estimate with a 10% derate, and each counts as 3 mW in the IR
-analysis.
+timing view, and no layout. In the GDS of the routed top of run top-eco-2
+their cells are therefore empty, while each of the twelve tiles carries its
+full layout. Timing through them is an estimate with a 10% derate, and the IR
+analysis adds 3 mW to each.
 
 Deliverables
 ------------
 
 ``make handoff`` collects the views from the final databases into
-``build/handoff``. It first checks the abstract against the pin order file
-and the ring pins against each other, and it stops on any difference.
+``build/handoff``. It first checks the abstract against the pin order file,
+the ring pins against each other and the crossbar stripes against the
+abstract, and it stops on any difference.
 
 .. list-table::
    :header-rows: 1
@@ -360,60 +413,83 @@ and the ring pins against each other, and it stops on any difference.
 
 ``make top-pin-check`` compares the pins of an abstract or a database with the
 pin order file, and ``make top-ring-pin-check`` checks the ring pins of an
-abstract. The pin order file was written from the final database of run
-top-route-3, and the pins of that database and of an abstract written from it
-match it in all 2,183 shapes of 2,131 pins.
+abstract. The pin order file was written again from the routed database of
+run top-eco-2, since the pin placer had moved 878 of the 2,131 pins within
+their regions (run top-models-2). The abstract of run top-models-2 matches it
+in all 2,183 shapes of 2,131 pins.
 
 ``make top-views`` writes the abstract and the three timing models from the
 final database and sign-off's extraction. The timing models carry the
 macro's on-chip variation derates as annotated delays. ``make
 top-model-check`` compares every setup, hold and clock-to-output arc of each
 model with the macro's own timing and allows 10 ps. On the layout of run
-top-route-3 all 5,352 arcs of each corner agree, within 5.2 ps at SS, 3.6 ps
-at TT and 2.7 ps at FF (run top-models-1). A model holds one clock to output
+top-eco-2 all 5,352 arcs of each corner agree, within 3.8 ps at SS, 2.7 ps
+at TT and 2.0 ps at FF (run top-models-2). A model holds one clock to output
 figure, the latest arrival, so hold at your level is optimistic by up to
-207.3 ps at SS on a path that the macro launches. ``make handoff`` has run
-only once, on that layout, before these checks were in place.
+273.7 ps at SS, 209.5 ps at TT and 171.0 ps at FF on a path that the macro
+launches (``rsp_ready``, run top-models-2). No hand-off folder of the current
+top exists. In run top-models-2 ``make handoff`` stopped at the pin order
+check and copied nothing, and it has not run since the pin order file was
+written again.
 
 Known limits
 ------------
 
 - The macro is not signed off. Every open item stands in ``signoff/pending``
-  with its figure, summarized below.
+  with its figure, listed below.
 - The three SPEF files are identical, because sign-off extracts with the kit's
-  single rule set at every corner.
+  single rule set at every corner (run top-signoff-3).
 - The constraints refer the port budgets to the mean register arrival through
   ``at_mean_arrival``, a procedure that the sign-off command's own SDC file
   provides, so reading them needs that file. Use them to time the macro
   alone, and the timing models for the chip.
-- The flat timing of two abutted copies has run only with timing models
-  of an earlier pass (run top-models-1).
+- The flat timing of two abutted copies (run top-models-2) gives the two
+  copies' ``clk`` pins no skew.
+- Inside the macro, the broadcast reaches the hold buffers behind the tiles'
+  input pins with up to 755 ps of slew, which neither the tiles' timing views
+  nor the constraints limit. Sign-off therefore reads +59.8 ps on a path that
+  flat timing misses by 125.1 ps (run flat-timing-2). A 100 ps slew limit at
+  the tile inputs has been tried on a placed top only (run tile-slew-1), and
+  the delivered layout and views do not have it. These paths do not reach a
+  port.
 
 .. list-table::
    :header-rows: 1
 
    * - Pending item
-     - Figure (run top-signoff-2 unless named)
-   * - ``buru_tlas:slack``
-     - setup -45.0 ps at SS on 84 endpoints, hold -29.1 ps at FF on 44
-   * - ``buru_tlas:electrical``
-     - 766 slew misses at SS, worst 552 ps against 320
-   * - ``buru_tlas:clocks``
-     - clock slew up to 129.9 ps at TT against 60, port register skew up to
-       68.1 ps at SS against 50
-   * - ``buru_tlas:ir``
-     - 4.72% on ``VDD`` and 2.48% on ``VSS`` against 2%
-   * - ``buru_tlas:routing``
-     - 243 router markers in one spine window
-   * - ``buru_tlas:lvs``
-     - 13 shorts in the same window
-   * - ``buru_tlas:drc``
-     - 77,429 V6 spacing and 1,294 M6 width markers from the supply grid's
-       via arrays, and 131 markers in the spine window
-   * - ``flat_timing``
-     - setup -147.4 ps at SS, hold -53.8 ps at SS and -42.3 ps at FF,
-       insertion 646.6 ps and skew 269.5 ps at SS
-   * - ``check_targets``
-     - clock insertion and skew as above, every other target met
+     - Figure
+     - Run
    * - ``top_place_setup``
-     - ``ring_out_valid`` -54.5 ps at placement (run top-place-9)
+     - placement puts the ring's skid buffers and edge reset copies in the
+       centre block, about 290 um from their pins, with -48.2 ps on
+       ``ring_out_valid`` and -6.7 ps on ``ring_in_ready`` at SS, and fences
+       of the edge column stop global placement (``GPL-0305``). The clock
+       tree stage moves them to within 9.4 um of their pins, and the ring
+       paths then pass at SS. On the routed top, sign-off finds no miss on a
+       ring port (run top-signoff-3).
+     - top-place-13, top-place-10, top-cts-9
+   * - ``buru_tlas:electrical``
+     - 53 pins over the 320 ps slew limit at SS in both modes, worst
+       ``u_broadcast_west/_0754_/Y`` at 368.7 ps, on the routed top after its
+       ECO stage
+     - top-signoff-3
+   * - ``buru_tlas:slack``
+     - setup -1.7 ps at SS on 2 of 27,049 endpoints (``rsp_data[38]`` into
+       ``u_stage/return_data[38]``) and hold -4.6 ps at FF on 1 of 26,835
+       (``u_broadcast_centre/out_data[462]`` into
+       ``u_broadcast_east/out_data[462]``), in both modes
+     - top-eco-2, top-signoff-3
+   * - ``buru_tlas:clocks``
+     - clock slew up to 67.2 ps at TT against 60 on 15 of 8,822 clock pins
+       (BUFx16f leaves of ``u_broadcast_centre``). The port register skew
+       passes.
+     - top-signoff-3
+   * - ``flat_timing``
+     - setup -125.1 ps at SS on 142 endpoints, from the broadcast registers
+       into the tiles' input registers, skew 124.9 ps at SS against 100
+       within the top level's own tree, and hold -4.6 ps at FF as in sign-off
+     - flat-timing-2, on the layout of top-eco-2
+   * - ``check_targets``
+     - clock skew 124.9 ps at SS against 100 over every register of the
+       macro. Clock insertion (586.1 ps) and every other target pass.
+     - flat-timing-2
