@@ -779,6 +779,28 @@ without fill, taps or macros.
      -
      - 6,545.5
      - tile-slew-1
+   * - tile-signoff-7
+     - tile
+     - 93a14f5
+     - sign-off run, SIGNOFF PASS (27 checks)
+     - +34.4
+     - 0
+     - +17.5
+     -
+     - 0
+     -
+     - top-signoff-4
+   * - top-signoff-4
+     - top
+     - 93a14f5, on top-eco-2
+     - whole sign-off run; open on slack, clocks and electrical
+     - -1.7
+     - -3.3
+     - -4.6
+     -
+     - 0 beyond the stock rules
+     - 7,521.4
+     - top-signoff-4
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -68,10 +68,20 @@ same SRAM stopped it again. It was stopped after the second. The stage
 now drops the wires of every net of the cell or SRAM whose pin has no
 access point, and the hold margin is 8 ps.
 
+The second try, with these changes, was stopped by the kernel's
+out-of-memory killer 7 minutes into the first iteration of its route::
+
+  Out of memory: Killed process 17925 (openroad.bin) total-vm:31215164kB, anon-rss:30000268kB
+
+A sign-off run of the previous layout and a trial placement of the top
+ran beside it on the 47 GB machine. The third try ran with only that
+sign-off run beside it.
+
 Repair
 ------
 
-From ``6_4_close.rpt`` of the second try::
+From ``6_4_close.rpt`` of the third try, whose repairs were the same as the
+second's::
 
   clock_pins_over_60ps_typical_before 15
   clock_drivers_moved 5
