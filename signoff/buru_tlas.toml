@@ -115,6 +115,15 @@ lef = "build/xform_tile/xform_tile.lef"
 gds = "build/xform_tile/6_final.gds"
 lib = { slow = "build/xform_tile/xform_tile_SS.lib", typical = "build/xform_tile/xform_tile_TT.lib", fast = "build/xform_tile/xform_tile_FF.lib" }
 
+# Hand-off views, committed by make top-views-copy from the ones that make top-views writes
+[[rebuilt]]
+committed = "views/buru_tlas.lef"
+built = "build/buru_tlas/buru_tlas.lef"
+
+[[rebuilt]]
+committed = "views/buru_tlas_*.lib"
+built = "build/buru_tlas/buru_tlas_*.lib"
+
 # Scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
