@@ -297,7 +297,11 @@ signed off yet.
        ``u_stage`` misses by 14.0 ps and ``req_addr`` by 30.6 ps at SS
        (run top-eco-1). After the ECO stage of run top-eco-2, sign-off
        finds -1.7 ps at SS on 2 endpoints, ``rsp_data[38]`` into
-       ``u_stage`` (run top-signoff-3). Open.
+       ``u_stage`` (run top-signoff-3), behind two hold cells that the ECO
+       had put in with 69 ps of hold to spare. The closing ECO sizes for
+       setup with a 15 ps margin and keeps 10 ps of setup in its hold
+       repair; sign-off's slack item then passes at +5.6 ps (runs
+       top-eco-3 and top-signoff-5).
    * - C-6
      - Hold -29.1 ps at FF on 44 endpoints between the dispatcher's broadcast
        register and its centre copy.
@@ -313,7 +317,10 @@ signed off yet.
        stopped twice on DRT-1231 at pins of untouched cells beside new ones
        (run top-eco-1). The ECO now keeps a site free beside each new cell,
        and on the next top its route ended clean (run top-eco-2); sign-off
-       finds -4.6 ps at FF on 1 endpoint (run top-signoff-3). Open.
+       finds -4.6 ps at FF on 1 endpoint (run top-signoff-3). The closing
+       ECO repairs hold with 8 ps of margin and its threshold swaps take the
+       last two misses after its route; sign-off's slack item passes with
+       +0.2 ps at FF (runs top-eco-3 and top-signoff-5).
    * - C-7
      - 766 slew misses at SS on buffer chains of long nets.
      - medium
@@ -322,8 +329,10 @@ signed off yet.
        buffers. On the routed top of run top-eco-2, 53 pins miss at SS, all
        on the broadcast's long nets into the tiles (run top-signoff-3). The
        closing ECO sizes up the drivers of every net over 290 ps at SS
-       (run top-eco-3). The tile pins on those nets see up to 580 ps,
-       which no view limits; see C-9.
+       (run top-eco-3), and 4 pins remain at up to 365.4 ps, inputs of
+       buffers at the far end of long wires (run top-signoff-5). The tile
+       pins on those nets see up to 580 ps, which no view limits; see C-9.
+       Open.
    * - C-8
      - The ring's port registers stand about 290 um from their pins, and
        ``ring_out_valid`` missed by 54.5 ps at placement.

@@ -14,12 +14,13 @@ The macro is not signed off. Every figure below names the run that produced
 it. Layout figures come from the routed top of run top-route-6 after its ECO
 stage (run top-eco-2), and the abstract and timing models were written from
 that layout in run top-models-2. Timing, power and IR-drop figures come from
-the sign-off run of that layout, top-signoff-3. That run did not finish. Its
-drc item ran again on its own (run top-drc-1), its levels, goals, faults and
-record items were not run, and it gave no verdict. Flat timing of the macro
-with its tiles comes from run flat-timing-2. A closing ECO stage on the same
-layout (run top-eco-3) had not finished when this guide was written, and no
-figure below comes from it.
+the sign-off runs of that layout, top-signoff-3 and top-signoff-4, the second
+of which ran every check. Flat timing of the macro with its tiles comes from
+run flat-timing-2. A closing ECO stage on that layout (run top-eco-3) then
+resized and added a few hundred cells without moving a pin or a strap, and
+sign-off's timing, LVS and routing items on its layout are in run
+top-signoff-5. The views in ``views/`` were written from that last layout.
+Except for the pending items below, no figure comes from it.
 
 Outline and orientation
 -----------------------
@@ -469,21 +470,10 @@ Known limits
        ring port (run top-signoff-3).
      - top-place-13, top-place-10, top-cts-9
    * - ``buru_tlas:electrical``
-     - 53 pins over the 320 ps slew limit at SS in both modes, worst
-       ``u_broadcast_west/_0754_/Y`` at 368.7 ps, on the routed top after its
-       ECO stage
-     - top-signoff-3
-   * - ``buru_tlas:slack``
-     - setup -1.7 ps at SS on 2 of 27,049 endpoints (``rsp_data[38]`` into
-       ``u_stage/return_data[38]``) and hold -4.6 ps at FF on 1 of 26,835
-       (``u_broadcast_centre/out_data[462]`` into
-       ``u_broadcast_east/out_data[462]``), in both modes
-     - top-eco-2, top-signoff-3
-   * - ``buru_tlas:clocks``
-     - clock slew up to 67.2 ps at TT against 60 on 15 of 8,822 clock pins
-       (BUFx16f leaves of ``u_broadcast_centre``). The port register skew
-       passes.
-     - top-signoff-3
+     - 4 pins over the 320 ps slew limit at SS (3 at TT, 2 at FF) in both
+       modes, worst ``place12783/A`` at 365.4 ps, inputs of buffers at the
+       far end of long wires, on the layout of the closing ECO
+     - top-eco-3, top-signoff-5
    * - ``flat_timing``
      - setup -125.1 ps at SS on 142 endpoints, from the broadcast registers
        into the tiles' input registers, skew 124.9 ps at SS against 100

@@ -801,6 +801,28 @@ without fill, taps or macros.
      - 0 beyond the stock rules
      - 7,521.4
      - top-signoff-4
+   * - top-eco-3
+     - top
+     - b8914df, on top-eco-2
+     - closing ECO stage, incremental route clean after 7 iterations
+     - +12.6 (extracted)
+     -
+     - +0.2 (extracted)
+     -
+     - 0
+     -
+     - top-eco-3
+   * - top-signoff-5
+     - top
+     - b8914df, on top-eco-3
+     - sign-off's parasitics, slack, clocks, electrical, LVS and routing
+     - +5.6
+     - 0
+     - +0.2
+     -
+     -
+     -
+     - top-signoff-5
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -99,3 +99,26 @@ second's::
 Hold repair could not reach its margin on the ``rsp_data`` inputs into
 ``u_stage/return_data`` (``RSZ-0064``), whose window between the input
 delays at SS and FF is narrow, and stopped at +0.6 ps at FF there.
+
+Route and swaps
+---------------
+
+The incremental route ended clean after 7 iterations in 59 min 6 s, with
+11,848, 906, 563, 43, 20, 20 and 0 violations, and a peak of 31.9 GB. On
+its extraction the stage read::
+
+  route_violations 0
+  hold_wns_routed_slow_ps 6.5
+  setup_wns_routed_slow_ps 12.6
+  hold_wns_routed_fast_ps -5.1
+  setup_wns_routed_fast_ps 165.5
+
+The two hold misses at FF were ``u_dispatcher/owner[5]`` and
+``u_fetch/remaining[16]``, the second a register of a moved clock leaf.
+The threshold swaps took both flops from LVT to RVT::
+
+  eco timing: before setup 12.6 ps, hold -5.1 ps
+  eco timing: after setup 12.6 ps, hold 0.2 ps
+
+The whole stage, from its extraction to the swapped database, took 75
+minutes.

@@ -1,0 +1,65 @@
+Sign-off items on the closing ECO's layout (run top-signoff-5)
+==============================================================
+
+After the closing ECO (run top-eco-3) the top's final database and GDS
+were written again (``make build/buru_tlas/6_final.gds``), and sign-off ran
+the items that the ECO had set out to close, with LVS and routing, at six
+jobs::
+
+  signoff run signoff/buru_tlas.toml --only parasitics,slack,clocks,electrical,lvs,routing --out build/exp/signoff-eco3 -j 6
+
+DRC, IR drop, gate-level simulation, equivalence, the bench, coverage,
+mutants, faults and the other items were not run on this layout, so there
+is no verdict for it. On the layout before the ECO every one of them
+passed (run top-signoff-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Layout of run top-eco-2 (run top-signoff-4)
+     - Layout of run top-eco-3 (this run)
+   * - setup at SS, ``clk``
+     - -1.7 ps on 2 endpoints
+     - +5.6 ps
+   * - hold at FF, ``clk``
+     - -4.6 ps on 1 endpoint
+     - +0.2 ps
+   * - clock slew at TT
+     - 67.2 ps on 15 of 8,822 pins
+     - passes (60 ps)
+   * - signal slew at SS
+     - 53 pins, worst 368.7 ps
+     - 4 pins, worst 365.4 ps (``place12783/A``)
+   * - LVS
+     - pass
+     - pass
+   * - routing
+     - pass
+     - pass
+
+The run's own lines::
+
+  PASS  parasitics   3 of 3 items passed, 245 s
+  OPEN  electrical   7 of 13 items passed, 246 s
+          fail slew/func/SS: 4 pins over; worst place12783/A 0.3654 ns (at most 0.32), place13688/A 0.36 ns (at most 0.32)
+          fail slew/func/TT: 3 pins over; worst place12783/A 0.3463 ns (at most 0.32), place13688/A 0.3389 ns (at most 0.32)
+          fail slew/func/FF: 2 pins over; worst place12783/A 0.3366 ns (at most 0.32), place13688/A 0.3281 ns (at most 0.32)
+  FAIL  slack        42 of 43 items passed, 247 s
+          fail pending/*: nothing fails under the pending row buru_tlas:slack: remove the row
+  PASS  lvs          7 of 7 items passed, 329 s
+  FAIL  clocks       16 of 17 items passed, 830 s
+          fail pending/*: nothing fails under the pending row buru_tlas:clocks: remove the row
+
+Slack and clocks failed only on their pending rows, which are removed. The
+electrical row now gives this run's figures. The four pins left are the
+inputs of buffers that placement put at the far end of long wires
+(``place12783``, ``place13688``, ``place12586``, ``place12638``), where the
+wire's own resistance sets the slew and a stronger driver does not bring it
+under 320 ps. Three of them are over the limit at TT as well and two at FF,
+which was not so before the ECO. A repeater on each of these wires, or the
+limit at the tile pins of run tile-slew-1 at placement, is the next step.
+
+The hold slack of +0.2 ps at FF equals the ECO's own figure after its
+threshold swaps, and setup at SS reads 7.0 ps below the ECO's +12.6 ps, the
+same gap as after the first round.
