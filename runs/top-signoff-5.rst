@@ -63,3 +63,21 @@ limit at the tile pins of run tile-slew-1 at placement, is the next step.
 The hold slack of +0.2 ps at FF equals the ECO's own figure after its
 threshold swaps, and setup at SS reads 7.0 ps below the ECO's +12.6 ps, the
 same gap as after the first round.
+
+Views and abstract checks on this layout
+----------------------------------------
+
+The top's views were written again from this layout and the run's
+extraction (``make top-views MODEL_SPEF=build/exp/signoff-eco3/parasitics/%.spef``),
+copied into ``views/`` by ``make top-views-copy``, and checked::
+
+  model check: SS: largest clock_to_output difference -3.8 ps at clk rise -> wr_data[176] rise
+  model check: TT: largest clock_to_output difference -2.7 ps at clk rise -> wr_data[176] rise
+  model check: FF: largest clock_to_output difference -2.0 ps at clk rise -> wr_data[171] rise
+  model check: PASS, every arc within 10 ps at 3 corners
+  ring pins: PASS, all 258 pairs match in edge, direction, layer, offset and width
+  pin order: PASS, all 2183 shapes of 2131 pins match
+  crossbar: PASS, all 107 stripes free in build/buru_tlas/buru_tlas.lef
+  PASS  rebuilt      4 of 4 items passed, 1 s
+
+The abutted pair was not timed again on these views.
