@@ -80,4 +80,6 @@ copied into ``views/`` by ``make top-views-copy``, and checked::
   crossbar: PASS, all 107 stripes free in build/buru_tlas/buru_tlas.lef
   PASS  rebuilt      4 of 4 items passed, 1 s
 
-The abutted pair was not timed again on these views.
+Two abutted copies timed with these views (``make top-abut``) pass every
+ring path at SS and FF; the worst setup at SS is +328.9 ps on
+``ring_in_valid``, the same figure as in run top-models-2.
