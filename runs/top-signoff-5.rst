@@ -8,10 +8,31 @@ jobs::
 
   signoff run signoff/buru_tlas.toml --only parasitics,slack,clocks,electrical,lvs,routing --out build/exp/signoff-eco3 -j 6
 
-DRC, IR drop, gate-level simulation, equivalence, the bench, coverage,
-mutants, faults and the other items were not run on this layout, so there
-is no verdict for it. On the layout before the ECO every one of them
-passed (run top-signoff-4).
+A second run on the same layout then took most of the remaining items, at
+eight jobs::
+
+  signoff run signoff/buru_tlas.toml --only drc,ir,equiv,gatesim,power,grid,macros,placement,structure,size,lock,corners,sdc,constrained,exceptions,levels,goals,faults,rebuilt --out build/exp/signoff-eco3b -j 8
+
+Every item it ran passed but goals, whose two throughput items need the
+bench's figures and so could not be judged without it; its die-area item
+passed. DRC found no marker beyond the stock rules on the same 337
+windows::
+
+  PASS  ir           2 of 2 items passed, 492 s
+  PASS  gatesim      24 of 24 items passed, 218 s
+  PASS  drc          3 of 3 items passed, 1963 s
+  PASS  faults       5 of 5 items passed, 9 s
+  ERROR goals        1 of 3 items passed, 0 s
+          error bench_sustained_instances: this run measured no figure bench_sustained_instances; ...
+  SIGNOFF FAIL buru_tlas (not signed off): 18 passed; failed: goals; not run: design, bench, coverage, mutants, rtl, crossings, frozen, routing, antenna, lvs, parasitics, slack, clocks, electrical, record
+
+Over the two runs, IR drop, equivalence, gate-level simulation, power,
+grid, macros, placement, structure, size, corners, the constraint checks,
+levels, faults and rebuilt pass on this layout as well.
+
+The bench, coverage, mutants, RTL, crossings and design items were not run
+on this layout, and electrical stays open, so there is no verdict for it; the RTL and
+constraints are those of run top-signoff-4, where every one of them passed.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,8 @@ DRC, LVS, routing and static IR drop (1.93% on VDD) among them. The closing
 ECO stage (run top-eco-3, `runs/top-eco-3.rst`) then took setup at SS from
 -1.7 to +5.6 ps, hold at FF from -4.6 to +0.2 ps, cleared the clock slew
 misses, and left 4 pins over the slew limit at SS where there were 53 (run
-top-signoff-5, which ran only those items, LVS and routing). Flat timing
+top-signoff-5, whose two partial runs also passed DRC, LVS, routing and IR
+drop on that layout). Flat timing
 of the top with its tiles still misses setup by 125.1 ps on the broadcast
 into the tiles, whose input slew the tile views do not model (run
 flat-timing-2). See Status.
@@ -144,8 +145,10 @@ Open, with what was measured:
   top-signoff-5, `runs/top-signoff-5.rst`): setup, hold, clock slew, port
   register skew, LVS and routing pass, and 4 pins at SS (3 at TT, 2 at FF)
   stay over the slew limit, worst `place12783/A` at 365.4 ps, at the far
-  end of long wires that driver sizing cannot bring under it. DRC, IR drop
-  and the other checks were not run on this layout, so it has no verdict.
+  end of long wires that driver sizing cannot bring under it. A second
+  partial run on that layout passed DRC, IR drop, equivalence, gate-level
+  simulation, faults and rebuilt. The bench, coverage, mutants, RTL and
+  crossings items were not run on it, so it has no verdict.
 - Flat timing (`runs/flat-timing-2.rst`) misses setup by 125.1 ps at SS on
   142 broadcast bits into the tiles, which sign-off times at +59.8 ps. The
   broadcast reaches the tiles' input hold buffers at up to 580 ps of slew;
