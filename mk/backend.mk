@@ -115,13 +115,26 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_3_eco.odb $(TOP)/6_4_eco.sig
 	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_4_eco.log
 	mv $(TOP)/6_4_swaps/6_3_eco.odb $@
 
+# Repeaters on the long nets that the closing round left, and the clock pads of the latest and earliest registers,
+# on its database, see flow/buru_tlas/eco_repeat.tcl; the threshold swaps then run again as in the closing round
+$(eval $(call stage_signature,$(TOP)/6_5_eco,flow/buru_tlas/eco_repeat.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
+$(TOP)/6_5_eco.odb: $(TOP)/6_4_eco.odb $(TOP)/6_5_eco.sig
+	$(call backend_openroad,8) flow/buru_tlas/eco_repeat.tcl 2>&1 | tee $(TOP)/6_5_eco.log
+	rm -rf $(TOP)/6_5_swaps
+	mkdir -p $(TOP)/6_5_swaps
+	BUILD_DIR=$(TOP)/6_5_swaps ECO_PHASE=decide ECO_TIMING_SOURCE=$(TOP)/6_5_repeat.odb ECO_TIMING_SPEF=$(TOP)/6_5_repeat.spef \
+	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_5_eco.log
+	BUILD_DIR=$(TOP)/6_5_swaps ECO_PHASE=apply ECO_TIMING_SOURCE=$(TOP)/6_5_repeat.odb \
+	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_5_eco.log
+	mv $(TOP)/6_5_swaps/6_3_eco.odb $@
+
 # The finishing script reads 6_3_eco.odb in the build folder that it is given, so it runs in a folder of its own
-# whose 6_3_eco.odb is the closing round's database
+# whose 6_3_eco.odb is the last round's database
 $(eval $(call stage_signature,$(TOP)/6_final,flow/common/finish.tcl $(COMMON) $(TOP_SDC)))
-$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(TOP)/6_final.sig
+$(TOP)/6_final.odb: $(TOP)/6_5_eco.odb $(TOP)/6_final.sig
 	rm -rf $(TOP)/6_final_run
 	mkdir -p $(TOP)/6_final_run
-	ln -s ../6_4_eco.odb $(TOP)/6_final_run/6_3_eco.odb
+	ln -s ../6_5_eco.odb $(TOP)/6_final_run/6_3_eco.odb
 	BUILD_DIR=$(TOP)/6_final_run $(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
 	rm $(TOP)/6_final_run/6_3_eco.odb
 	mv $(TOP)/6_final_run/6_final.* $(TOP)/
