@@ -823,6 +823,28 @@ without fill, taps or macros.
      -
      -
      - top-signoff-5
+   * - flat-timing-3
+     - both
+     - dfe777e, on top-eco-3
+     - flat timing; setup and skew fail at SS
+     - -124.1
+     - -4,313.0
+     - +0.2
+     -
+     -
+     -
+     - flat-timing-3
+   * - tile-signoff-8
+     - tile
+     - dfe777e
+     - sign-off run, SIGNOFF PASS (27 checks)
+     - +34.4
+     - 0
+     - +17.5
+     -
+     - 0
+     -
+     - tile-signoff-7
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
