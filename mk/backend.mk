@@ -17,7 +17,7 @@ klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(3)"
 endef
 
 .PHONY: tile-cts tile-route tile-final tile-views-final
-.PHONY: top-cts top-route top-final top-ring-trial
+.PHONY: top-cts top-route top-final top-ring-trial top-repeat-trial
 
 # ---------------------------------------------------------------------------
 # Transform tile
@@ -117,6 +117,9 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_3_eco.odb $(TOP)/6_4_eco.sig
 
 # Repeaters on the long nets that the closing round left, and the clock pads of the latest and earliest registers,
 # on its database, see flow/buru_tlas/eco_repeat.tcl; the threshold swaps then run again as in the closing round
+# This stage is a trial that the finishing stage does not read yet: its first run left 117 router violations in the
+# spine channel (run top-eco-4)
+top-repeat-trial: $(TOP)/6_5_eco.odb
 $(eval $(call stage_signature,$(TOP)/6_5_eco,flow/buru_tlas/eco_repeat.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
 $(TOP)/6_5_eco.odb: $(TOP)/6_4_eco.odb $(TOP)/6_5_eco.sig
 	$(call backend_openroad,8) flow/buru_tlas/eco_repeat.tcl 2>&1 | tee $(TOP)/6_5_eco.log
@@ -129,12 +132,12 @@ $(TOP)/6_5_eco.odb: $(TOP)/6_4_eco.odb $(TOP)/6_5_eco.sig
 	mv $(TOP)/6_5_swaps/6_3_eco.odb $@
 
 # The finishing script reads 6_3_eco.odb in the build folder that it is given, so it runs in a folder of its own
-# whose 6_3_eco.odb is the last round's database
+# whose 6_3_eco.odb is the closing round's database
 $(eval $(call stage_signature,$(TOP)/6_final,flow/common/finish.tcl $(COMMON) $(TOP_SDC)))
-$(TOP)/6_final.odb: $(TOP)/6_5_eco.odb $(TOP)/6_final.sig
+$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(TOP)/6_final.sig
 	rm -rf $(TOP)/6_final_run
 	mkdir -p $(TOP)/6_final_run
-	ln -s ../6_5_eco.odb $(TOP)/6_final_run/6_3_eco.odb
+	ln -s ../6_4_eco.odb $(TOP)/6_final_run/6_3_eco.odb
 	BUILD_DIR=$(TOP)/6_final_run $(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
 	rm $(TOP)/6_final_run/6_3_eco.odb
 	mv $(TOP)/6_final_run/6_final.* $(TOP)/

@@ -845,6 +845,17 @@ without fill, taps or macros.
      - 0
      -
      - tile-signoff-7
+   * - top-eco-4
+     - top
+     - dfe777e, on top-eco-3
+     - repeater stage; detailed route left 117 violations, no database
+     - +15.0 (before routing)
+     -
+     - +0.8 (before routing)
+     -
+     - 117 router violations
+     -
+     - top-eco-4
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -768,7 +768,9 @@ if {![design_is_routed]} {
   error "eco repeat: the design has unrouted nets"
 }
 if {$violations} {
-  error "eco repeat: the router left $violations violations"
+  write_db $build/6_5_repeat_violations.odb
+  error "eco repeat: the router left $violations violations, see $build/6_5_repeat_drc.rpt and the database\
+    6_5_repeat_violations.odb"
 }
 
 # Save the routed database ahead of the extraction, which drops the router's patches in memory
