@@ -57,8 +57,9 @@ moved neither class that flat timing fails on:
 The top's own session (the closing ECO's database, its extraction, the
 functional SDC at SS) counted 3,823 tile input pins over 320 ps, and 247
 whose slack less a third of their slew is under 30 ps, on 92 nets. Of
-these, 161 pins lie under zero, against flat timing's 142 failing
-endpoints. Each such net runs from a placement buffer in the spine channel
+these, 161 pins lie under zero. Flat timing counted 142 failing endpoints
+on the layout before (run flat-timing-2); this run's reports give the worst
+paths and the totals, not the count. Each such net runs from a placement buffer in the spine channel
 to the ``ld_data`` pins of up to six tiles, as far as 173 um away.
 
 The repeater stage (run top-eco-4) works on these figures.

@@ -1,15 +1,16 @@
-# Repeaters on the routed top, after the closing ECO
+# Repeaters and clock pads on the routed top, after the closing ECO
 
-# Two classes of long net are left on the closing ECO's database (runs top-eco-3, top-signoff-5 and flat-timing-3):
+# Three misses are left on the closing ECO's database (runs top-eco-3, top-signoff-5 and flat-timing-3):
 # - Four placement buffers at the far end of 110 to 130 um wires along the spine take their input over the 320 ps
 #   slew limit at SS (place12783/A at 365.4 ps). Sizing their drivers cannot help there.
-# - The broadcast nets into the tiles' ld_data pins run up to 150 um along the spine channel from one placement
-#   buffer to up to six tile pins, and reach them with up to 645 ps of slew at SS. The tile views' setup arcs are
+# - The broadcast nets into the tiles' ld_data pins run up to 173 um along the spine channel from one placement
+#   buffer to up to six tile pins, and reach them with up to 687 ps of slew at SS. The tile views' setup arcs are
 #   single figures for a sharp edge, but each input loses about a third of its input slew in the hold buffer behind
-#   the pin (run tile-slew-1), so flat timing misses setup by 124.1 ps on 142 of these endpoints where sign-off,
-#   which times the top against those views, passes.
-# This stage gives each such net repeaters, then routes the changed nets again and takes the threshold swaps as the
-# closing ECO does. It works at SS on the closing ECO's extracted wires.
+#   the pin (run tile-slew-1). Flat timing therefore misses setup by up to 124.1 ps on these endpoints (142 of them
+#   in run flat-timing-2), where sign-off, which times the top against those views, passes.
+# - Flat timing spreads the registers' clock arrivals over 125.0 ps at SS against 100.
+# This stage gives each such net repeaters and moves clock pads (see Clock balance), then routes the changed nets
+# again and takes the threshold swaps as the closing ECO does. It works at SS on the closing ECO's extracted wires.
 source flow/common/setup.tcl
 set source_db $build/6_4_eco.odb
 load_stage $source_db
@@ -25,9 +26,9 @@ file delete $report_file
 
 # Limits and margins (ps, um)
 # A signal pin over slew_target gets a repeater midway along its wire. A tile input gets its net repaired when its
-# slack at SS, less a third of its slew, is under tile_margin; the estimate found 161 pins under zero on the closing
-# ECO's layout where flat timing found 142 endpoints that miss. A group of tile pins nearer to its driver than
-# near_distance keeps the driver.
+# slack at SS, less a third of its slew, is under tile_margin. On the closing ECO's layout this estimate puts 161 pins
+# under zero, where flat timing counted 142 failing endpoints on the layout before it (run flat-timing-2). A group of
+# tile pins nearer to its driver than near_distance keeps the driver.
 set slew_target 290.0
 set slew_limit 320.0
 set tile_loss_share 0.33
