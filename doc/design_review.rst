@@ -286,7 +286,12 @@ signed off yet.
        insertion of 586.1 ps at SS, and skew of 124.9 ps at SS and 96.8 ps
        at FF, between ``u_bin/capture_morton[10]`` at 461.2 ps and the
        broadcast registers at up to 586.1 ps, all within the top's own
-       tree (run flat-timing-2). Open.
+       tree (run flat-timing-2); 125.0 ps after the closing ECO (run
+       flat-timing-3). A repeater stage that took 14 balancing pads out of
+       the latest gated branches and put 3 ahead of the earliest registers
+       narrowed the spread in its own session from 132.3 to 91.6 ps, but its
+       route left 117 violations and it wrote no database (run top-eco-4).
+       Open.
    * - C-5
      - Setup -45.0 ps at SS on ``rsp_data`` into ``u_stage/return_data`` and
        -6.6 ps on ``req_addr[46]``.
@@ -332,6 +337,8 @@ signed off yet.
        (run top-eco-3), and 4 pins remain at up to 365.4 ps, inputs of
        buffers at the far end of long wires (run top-signoff-5). The tile
        pins on those nets see up to 580 ps, which no view limits; see C-9.
+       A repeater midway along each of the 20 wires over 290 ps was part of
+       run top-eco-4, whose route failed (117 violations in the spine band).
        Open.
    * - C-8
      - The ring's port registers stand about 290 um from their pins, and
@@ -362,4 +369,8 @@ signed off yet.
        sign-off times at +59.8 ps. The broadcast reaches the tiles' input
        hold buffers at up to 580 ps of slew, which the tile views, with
        scalar input arcs, do not model and no limit catches (run
-       flat-timing-2). Open.
+       flat-timing-2). After the closing ECO the miss is -124.1 ps (run
+       flat-timing-3). Repeater trees on the 92 broadcast nets whose tile
+       pins' slack less a third of their slew was under 30 ps (187
+       repeaters) were part of run top-eco-4, whose route failed in the
+       spine band. Open.
