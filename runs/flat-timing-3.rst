@@ -62,4 +62,11 @@ on the layout before (run flat-timing-2); this run's reports give the worst
 paths and the totals, not the count. Each such net runs from a placement buffer in the spine channel
 to the ``ld_data`` pins of up to six tiles, as far as 173 um away.
 
+``make check-targets`` on these four reports and the final databases
+(``FLAT_OUT=build/exp/flat-eco3``) fails only on the skew::
+
+  PASS clock insertion 585.7 ps at the latest register, at most 595 (4 of 4 flat timing reports)
+  FAIL clock skew 125.0 ps over every register, at most 100 (4 of 4 flat timing reports)
+  targets: 1 failed
+
 The repeater stage (run top-eco-4) works on these figures.

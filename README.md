@@ -45,7 +45,7 @@ Figures name the run that made them; run records are in `runs/`.
 | Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-4), tile 6,311.2 um2 (`goals` passes, run tile-signoff-6) | `runs/signoff.csv` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit 02b67bb (top), f1ffd83 (tile) |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit 02b67bb (top), f1ffd83 (tile) |
-| Clock insertion and skew | at most 595 ps and 100 ps | 586.1 ps at the latest register, 124.9 ps of skew at SS and 96.8 ps at FF, in flat timing of the layout of run top-eco-2 with its tiles | `runs/flat-timing-2.rst` |
+| Clock insertion and skew | at most 595 ps and 100 ps | 585.7 ps at the latest register, 125.0 ps of skew at SS and 96.7 ps at FF, in flat timing of the layout of run top-eco-3 with its tiles | `runs/flat-timing-3.rst` |
 | Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 3.8 ps, on the layout of run top-eco-2 | `runs/top-models-2.rst` |
 | Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup with at least 328.9 ps at SS and hold with 76.1 ps at FF on every ring path | `runs/top-models-2.rst` |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 1.93% on VDD and 1.69% on VSS, passing (layout of run top-eco-2) | `runs/tile-signoff-2.rst`, `runs/top-signoff-4.rst` |
@@ -149,8 +149,10 @@ Open, with what was measured:
   partial run on that layout passed DRC, IR drop, equivalence, gate-level
   simulation, faults and rebuilt. The bench, coverage, mutants, RTL and
   crossings items were not run on it, so it has no verdict.
-- Flat timing (`runs/flat-timing-2.rst`) misses setup by 125.1 ps at SS on
-  142 broadcast bits into the tiles, which sign-off times at +59.8 ps. The
+- Flat timing misses setup by 124.1 ps at SS on the closing ECO's layout
+  (`runs/flat-timing-3.rst`), and by 125.1 ps on 142 broadcast bits into the
+  tiles on the layout before it (`runs/flat-timing-2.rst`), which sign-off
+  times at +59.8 ps. The
   broadcast reaches the tiles' input hold buffers at up to 580 ps of slew;
   the tile views' input arcs are characterised at a sharp edge, and no
   view or constraint limits slew at a tile pin. A trial that writes the
@@ -158,10 +160,20 @@ Open, with what was measured:
   tile pins took the pins over 100 ps from 7,380 to 15 at placement, but
   setup at placement went from -9.3 to -43.0 ps on `ring_out_valid`
   (run tile-slew-1, on the branch `tile-slew`); it was not routed. Flat
-  skew is 124.9 ps at SS against 100, between `u_bin/capture_morton[10]`
+  skew is 125.0 ps at SS against 100, between `u_bin/capture_morton[10]`
   and the broadcast registers, within the top's own tree; insertion passes
-  at 586.1 ps.
-- `make signoff-check-targets` fails on that skew and passes the rest.
+  at 585.7 ps (run flat-timing-3).
+- A repeater stage on the closing ECO's layout (`runs/top-eco-4.rst`) put
+  207 repeaters on the 20 wires over 290 ps and on 92 broadcast nets into
+  the tiles, took 14 balancing pads out of the latest clock branches and
+  added 3 ahead of the earliest registers (clock arrivals in its own
+  session from 493.9 to 626.2 ps down to 501.7 to 593.3 ps, before
+  routing), and repaired hold with 45 buffers. Its detailed route settled
+  at 117 violations in the spine band and it wrote no layout, so the
+  finishing stage still reads the closing ECO's database; the stage stays
+  as `make top-repeat-trial`.
+- `make signoff-check-targets` fails on that skew (125.0 ps) and passes the
+  rest.
 - At placement the ring's port registers stay about 290 um from their pins
   (`top_place_setup`); the clock-tree stage moves them beside their pins.
 - `make signoff` end to end from a clean checkout has not run to its end on
