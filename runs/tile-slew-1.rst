@@ -204,3 +204,48 @@ What is left
   34 to 39 ps above the block's timing without an input transition. It was
   not run again with the limit in the reference.
 - The placed-tile views of ``flow/xform_tile/views.tcl`` are unchanged.
+
+Clock tree and global route (run tile-slew-2)
+---------------------------------------------
+
+The same build (branch ``tile-slew``, commit 795a2ac, its own clone and build
+folder) was taken on through the clock-tree and global-route stages with
+``make build/buru_tlas/6_2_grt.odb``, from 07:50 to about 08:45, beside a
+sign-off run of the main line's top. Stage reports, against the main line's
+top on the same stages (runs top-cts-9 to top-route-6 flow, ``6_1_cts.rpt``
+and ``6_2_route.rpt`` of its build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile views with the limit
+     - Main line
+   * - Setup at SS after the tree (ps)
+     - +1.4
+     - -3.4
+   * - Hold at FF after the tree (ps)
+     - +2.1
+     - -2.0
+   * - Register insertion at SS (ps)
+     - 472.5 to 517.7
+     - 490.7 to 524.6
+   * - Cells and cell area after the tree
+     - 54,309, 7,701.0 um2
+     - 49,503, 7,340.6 um2
+   * - Setup at SS, hold at FF at global route (ps)
+     - +7.4, -5.1
+     - +7.5, -0.8
+   * - Hold buffers inserted at global route
+     - 847
+     - 598
+   * - Global-route overflow
+     - 5 (M6)
+     - 6
+
+``ring_out_valid``, which missed by 43.0 ps at placement, no longer limits
+setup after the tree, since the clock-tree stage moves the ring's port
+registers beside their pins as it does on the main line. The build stops
+at global route; it has no detailed route, and hold at FF (-5.1 ps) would
+fall to the routed ECO stages as on the main line. Neither flat timing nor
+the tile pins' slew were measured on it after the tree.
