@@ -856,6 +856,17 @@ without fill, taps or macros.
      - 117 router violations
      -
      - top-eco-4
+   * - tile-slew-2
+     - top
+     - 795a2ac (branch ``tile-slew``)
+     - clock tree and global route with the tile views' input limit
+     - +7.4 (global route)
+     - 0
+     - -5.1 (global route)
+     - 5
+     -
+     - 7,701.0 (clock tree)
+     - tile-slew-1
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

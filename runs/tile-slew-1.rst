@@ -211,9 +211,9 @@ Clock tree and global route (run tile-slew-2)
 The same build (branch ``tile-slew``, commit 795a2ac, its own clone and build
 folder) was taken on through the clock-tree and global-route stages with
 ``make build/buru_tlas/6_2_grt.odb``, from 07:50 to about 08:45, beside a
-sign-off run of the main line's top. Stage reports, against the main line's
-top on the same stages (runs top-cts-9 to top-route-6 flow, ``6_1_cts.rpt``
-and ``6_2_route.rpt`` of its build):
+sign-off run of the main line's top. Stage reports (``6_1_cts.rpt``,
+``6_1_cts.cells``, ``6_2_route.rpt``), against the same reports of the
+main line's build of those stages, the top of run top-route-6:
 
 .. list-table::
    :header-rows: 1
