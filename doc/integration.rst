@@ -143,7 +143,8 @@ macro's M5 strap pairs, where the floorplan keeps the tiles' and SRAMs' straps
 out too, so no supply via of the macro stands in them. The stripes cover
 33.5% of the macro's width. On the routed database of run top-eco-2 the
 target check found no signal wire and no supply shape of the macro on M7
-inside them (run flat-timing-2).
+inside them (run flat-timing-2), and again on the delivered layout (run
+flat-timing-3).
 
 The abstract obstructs M7 with the macro's own shapes only. These are its
 signal wires, its supply shapes and the M7 pads of its vias, 78,387
@@ -205,12 +206,12 @@ period, so skew between their ``clk`` pins is covered only by the 30 ps setup
 and 8 ps hold uncertainty that each copy's timing already includes, and by
 the ring margins given under Placement in the row.
 
-Inside the macro, flat timing of the routed top with its twelve tiles puts
-the latest register at 586.1 ps at SS, within the specification's 595 ps, and
-the tiles' registers at 506.6 to 558.8 ps (run flat-timing-2). The skew over
-every register is 124.9 ps at SS against 100 ps, all of it within the top
-level's own tree (``u_bin/capture_morton`` at 461.2 ps to broadcast registers
-at 586.1 ps), and 96.8 ps at FF.
+Inside the macro, flat timing of the delivered top with its twelve tiles
+puts the latest register at 585.7 ps at SS, within the specification's
+595 ps, and the tiles' registers at 506.4 to 558.6 ps (run flat-timing-3).
+The skew over every register is 125.0 ps at SS against 100 ps, all of it
+within the top level's own tree (``u_bin/capture_morton`` at 460.7 ps to
+broadcast registers at 585.7 ps), and 96.7 ps at FF.
 
 ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, and serves only
 the APB block. It enters on the north edge at x = 242.316 um (abstract of run
@@ -449,10 +450,12 @@ Known limits
 - Inside the macro, the broadcast reaches the hold buffers behind the tiles'
   input pins with up to 755 ps of slew, which neither the tiles' timing views
   nor the constraints limit. Sign-off therefore reads +59.8 ps on a path that
-  flat timing misses by 125.1 ps (run flat-timing-2). A 100 ps slew limit at
-  the tile inputs has been tried on a placed top only (run tile-slew-1), and
-  the delivered layout and views do not have it. These paths do not reach a
-  port.
+  flat timing misses by 125.1 ps (run flat-timing-2), and by 124.1 ps on the
+  delivered layout (run flat-timing-3). A 100 ps slew limit at the tile
+  inputs has been tried on a top taken to global route only (runs
+  tile-slew-1 and tile-slew-2), and repeaters on the delivered layout failed
+  to route (run top-eco-4); the delivered layout and views have neither.
+  These paths do not reach a port.
 
 .. list-table::
    :header-rows: 1
@@ -475,11 +478,11 @@ Known limits
        far end of long wires, on the layout of the closing ECO
      - top-eco-3, top-signoff-5
    * - ``flat_timing``
-     - setup -125.1 ps at SS on 142 endpoints, from the broadcast registers
-       into the tiles' input registers, skew 124.9 ps at SS against 100
-       within the top level's own tree, and hold -4.6 ps at FF as in sign-off
-     - flat-timing-2, on the layout of top-eco-2
+     - setup -124.1 ps at SS from the broadcast registers into the tiles'
+       input registers, and skew 125.0 ps at SS against 100 within the top
+       level's own tree; FF passes, with hold +0.2 ps as in sign-off
+     - flat-timing-3, on the layout of top-eco-3
    * - ``check_targets``
-     - clock skew 124.9 ps at SS against 100 over every register of the
-       macro. Clock insertion (586.1 ps) and every other target pass.
-     - flat-timing-2
+     - clock skew 125.0 ps at SS against 100 over every register of the
+       macro. Clock insertion (585.7 ps) and every other target pass.
+     - flat-timing-3
