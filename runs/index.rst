@@ -844,7 +844,7 @@ without fill, taps or macros.
      -
      - 0
      -
-     - tile-signoff-7
+     - top-signoff-6
    * - top-eco-4
      - top
      - dfe777e, on top-eco-3
@@ -867,6 +867,17 @@ without fill, taps or macros.
      -
      - 7,701.0 (clock tree)
      - tile-slew-1
+   * - top-signoff-6
+     - top
+     - 2d971fa, on top-eco-3
+     - whole sign-off run, SIGNOFF OPEN (30 pass; open on electrical)
+     - +5.6
+     - 0
+     - +0.2
+     -
+     - 0 beyond the stock rules
+     - 7,534.8
+     - top-signoff-6
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of
