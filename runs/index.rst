@@ -878,6 +878,17 @@ without fill, taps or macros.
      - 0 beyond the stock rules
      - 7,534.8
      - top-signoff-6
+   * - top-handoff-1
+     - top
+     - 856c14c, on top-eco-3
+     - hand-off views and checks, scan shift; both pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-handoff-1
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -13,19 +13,19 @@ records, hold results and keep the bin table.
 ![Routed transform tile, cells coloured by threshold voltage (SLVT red, LVT orange, RVT blue), M5 straps and spine-edge pins in green](runs/pictures/xform_tile_6_final.png)
 
 The design is **not signed off**. The transform tile is routed, streamed to
-GDS and signed off (SIGNOFF PASS, runs tile-signoff-6 and tile-signoff-7).
-The top on the current RTL routes clean (run top-route-6). On its layout
-after the first ECO round, the whole sign-off run passed every check but
-slack, clocks and electrical (run top-signoff-4, `runs/top-signoff-4.rst`),
-DRC, LVS, routing and static IR drop (1.93% on VDD) among them. The closing
-ECO stage (run top-eco-3, `runs/top-eco-3.rst`) then took setup at SS from
--1.7 to +5.6 ps, hold at FF from -4.6 to +0.2 ps, cleared the clock slew
-misses, and left 4 pins over the slew limit at SS where there were 53 (run
-top-signoff-5, whose two partial runs also passed DRC, LVS, routing and IR
-drop on that layout). Flat timing
-of the top with its tiles still misses setup by 125.1 ps on the broadcast
-into the tiles, whose input slew the tile views do not model (run
-flat-timing-2). See Status.
+GDS and signed off (SIGNOFF PASS, runs tile-signoff-6 to tile-signoff-8).
+The top on the current RTL routes clean (run top-route-6), and two ECO
+stages on its routed database (runs top-eco-2 and top-eco-3) repair hold,
+setup and slew. The whole sign-off run of that layout gives SIGNOFF OPEN:
+30 items pass, DRC, LVS, routing, slack (+5.6 ps setup at SS, +0.2 ps hold
+at FF), clocks, static IR drop (1.93% on VDD), bench, coverage, mutants,
+goals and faults among them, and only `electrical` stays open, on 4 pins
+over the 320 ps slew limit at SS at the far end of long wires (run
+top-signoff-6, `runs/top-signoff-6.rst`). Flat timing of the top with its
+tiles still misses setup by 124.1 ps at SS on the broadcast into the tiles,
+whose input slew the tile views do not model, and the skew over every
+register is 125.0 ps against 100 (run flat-timing-3). A repeater stage for
+all three failed in its detailed route (run top-eco-4). See Status.
 
 ![Routed top level (run top-route-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_2_route.png)
 
@@ -37,18 +37,18 @@ Figures name the run that made them; run records are in `runs/`.
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
 | Clock, tile | 1.0 GHz at SS | +34.4 ps setup at SS, +17.5 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-6.rst` |
-| Clock, top | 1.0 GHz at SS | +5.6 ps setup at SS and +0.2 ps hold at FF after the closing ECO, routed and extracted (sign-off slack item) | `runs/top-signoff-5.rst` |
+| Clock, top | 1.0 GHz at SS | +5.6 ps setup at SS and +0.2 ps hold at FF after the closing ECO, routed and extracted (sign-off slack item, SIGNOFF OPEN on electrical only) | `runs/top-signoff-6.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
-| Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-4), tile 6,311.2 um2 (`goals` passes, run tile-signoff-6) | `runs/signoff.csv` |
+| Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-6), tile 6,311.2 um2 (`goals` passes, run tile-signoff-8) | `runs/signoff.csv` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit 02b67bb (top), f1ffd83 (tile) |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit 02b67bb (top), f1ffd83 (tile) |
 | Clock insertion and skew | at most 595 ps and 100 ps | 585.7 ps at the latest register, 125.0 ps of skew at SS and 96.7 ps at FF, in flat timing of the layout of run top-eco-3 with its tiles | `runs/flat-timing-3.rst` |
 | Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 3.8 ps, on the layout of run top-eco-2 | `runs/top-models-2.rst` |
 | Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup with at least 328.9 ps at SS and hold with 76.1 ps at FF on every ring path | `runs/top-models-2.rst` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 1.93% on VDD and 1.69% on VSS, passing (layout of run top-eco-2) | `runs/tile-signoff-2.rst`, `runs/top-signoff-4.rst` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 1.93% on VDD, passing (layout of run top-eco-3, run top-signoff-6; 1.69% on VSS on the layout before, run top-signoff-4) | `runs/tile-signoff-2.rst`, `runs/top-signoff-6.rst` |
 
 ## Test command
 
@@ -101,7 +101,7 @@ Closed:
 - `TILE_COUNT` set to 12 from the placed cell counts.
 - Transform tile through every stage, signed off (SIGNOFF PASS, runs
   tile-signoff-2 to tile-signoff-6, and again on this state with 27 checks
-  passing, run tile-signoff-7), with views rewritten with its wires and
+  passing, runs tile-signoff-7 and tile-signoff-8), with views rewritten with its wires and
   derates (run tile-views-1).
 - Top on the current RTL through every stage (runs top-place-18 to
   top-route-6 and top-eco-2, `runs/top-route-6.rst`): detailed route with
@@ -133,22 +133,17 @@ Closed:
   flat-timing-2).
 
 Open, with what was measured:
-- Top sign-off. The whole sign-off run of the layout of run top-eco-2
-  (run top-signoff-4) left three items open: setup -1.7 ps at SS on 2
-  endpoints (`rsp_data[38]` into `u_stage/return_data[38]`), hold -4.6 ps
-  at FF on 1, clock slew up to 67.2 ps at TT on 15 pins against 60, and
-  signal slew over 320 ps at SS on 53 pins of the broadcast's nets into the
-  tiles. The closing ECO stage (run top-eco-3, `runs/top-eco-3.rst`) moved
-  five clock leaf drivers to their registers, sized up 194 drivers, sized
-  for setup, repaired hold and routed clean. On its layout, sign-off's
-  parasitics, slack, clocks, electrical, LVS and routing items ran (run
-  top-signoff-5, `runs/top-signoff-5.rst`): setup, hold, clock slew, port
-  register skew, LVS and routing pass, and 4 pins at SS (3 at TT, 2 at FF)
-  stay over the slew limit, worst `place12783/A` at 365.4 ps, at the far
-  end of long wires that driver sizing cannot bring under it. A second
-  partial run on that layout passed DRC, IR drop, equivalence, gate-level
-  simulation, faults and rebuilt. The bench, coverage, mutants, RTL and
-  crossings items were not run on it, so it has no verdict.
+- Top sign-off. The whole sign-off run of the closing ECO's layout (run
+  top-signoff-6, `runs/top-signoff-6.rst`) gives SIGNOFF OPEN: 30 items
+  pass, and `electrical` is open on 4 pins over the 320 ps slew limit at
+  SS (3 at TT, 2 at FF), worst `place12783/A` at 365.4 ps, inputs of
+  placement buffers at the far end of 110 to 130 um wires along the spine,
+  which driver sizing cannot bring under the limit (`buru_tlas:electrical`
+  in `signoff/pending`). The layout before the closing ECO (run
+  top-signoff-4) had setup -1.7 ps, hold -4.6 ps, clock slew misses and 53
+  slew pins; the closing ECO stage (run top-eco-3, `runs/top-eco-3.rst`)
+  moved five clock leaf drivers, sized up 194 drivers, sized for setup,
+  repaired hold and routed clean.
 - Flat timing misses setup by 124.1 ps at SS on the closing ECO's layout
   (`runs/flat-timing-3.rst`), and by 125.1 ps on 142 broadcast bits into the
   tiles on the layout before it (`runs/flat-timing-2.rst`), which sign-off
@@ -180,10 +175,13 @@ Open, with what was measured:
   this flow. The tile was rebuilt from synthesis to its views in 40 min 38 s
   with views equal byte for byte to those of run tile-signoff-6
   (`runs/build-signatures.rst`).
-- `make handoff` has not run on the current layout. The hand-off views are
-  committed in `views/` from the layout of run top-eco-3 and pass
-  sign-off's `rebuilt` check; the scan shift simulation has not run on the
-  current layout.
+- Release 1.0 is not stated, since the top is not signed off. On the
+  current layout `make handoff` passes (12 files, with the pin order, ring
+  pin and crossbar checks) and rebuilds views byte for byte equal to those
+  committed in `views/`, and the scan shift simulation flushes all 56 top
+  and 4 tile chains without a failure (run top-handoff-1,
+  `runs/top-handoff-1.rst`); both ran on this checkout's build, not on a
+  clean checkout.
 - The top holds about 48,000 cells after routing against its planned 16,000
   and its sign-off setting of 32,000; the tile 26,648 routed against 23,000.
 - The 34 reset synchronizer flops (17 synchronizers) are not scan flops,
