@@ -115,10 +115,11 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_3_eco.odb $(TOP)/6_4_eco.sig
 	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_4_eco.log
 	mv $(TOP)/6_4_swaps/6_3_eco.odb $@
 
-# Repeaters on the long nets that the closing round left, and the clock pads of the latest and earliest registers,
-# on its database, see flow/buru_tlas/eco_repeat.tcl; the threshold swaps then run again as in the closing round
-# This stage is a trial that the finishing stage does not read yet: its first run left 117 router violations in the
-# spine channel (run top-eco-4)
+# Repeaters on the long wires whose far pins the closing round left over the slew target, on its database, see
+# flow/buru_tlas/eco_repeat.tcl; the threshold swaps then run again as in the closing round, and the last repair
+# round works on the result. The stage's wider scope (ECO_REPEAT_SCOPE=all: repeater trees on the tile nets and clock
+# pads), which left 117 router violations in the spine channel (run top-eco-4), runs only when asked for in the
+# environment of a shell of one's own, outside make
 top-repeat-trial: $(TOP)/6_5_eco.odb
 $(eval $(call stage_signature,$(TOP)/6_5_eco,flow/buru_tlas/eco_repeat.tcl flow/common/eco_timing.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
 $(TOP)/6_5_eco.odb: $(TOP)/6_4_eco.odb $(TOP)/6_5_eco.sig
@@ -131,13 +132,21 @@ $(TOP)/6_5_eco.odb: $(TOP)/6_4_eco.odb $(TOP)/6_5_eco.sig
 	  $(call backend_openroad,8) flow/common/eco_timing.tcl 2>&1 | tee -a $(TOP)/6_5_eco.log
 	mv $(TOP)/6_5_swaps/6_3_eco.odb $@
 
+# Repeaters on the wires whose far pins the repeater round left over the slew target, on its database, see
+# flow/buru_tlas/eco_repair.tcl. The stage's flat scope (ECO_REPAIR_SCOPE=flat: driver sizing on the broadcast into the
+# tiles, clock pads and hold repair, for flat timing) runs only when asked for in a shell of one's own, outside make
+$(eval $(call stage_signature,$(TOP)/6_6_eco,flow/buru_tlas/eco_repair.tcl $(COMMON) $(TOP_SDC),$(ROUTE_SETTINGS)))
+$(TOP)/6_6_eco.odb: $(TOP)/6_5_eco.odb $(TOP)/6_6_eco.sig
+	$(call backend_openroad,8) flow/buru_tlas/eco_repair.tcl 2>&1 | tee $(TOP)/6_6_eco.log
+	mv $(TOP)/6_6_repair.odb $@
+
 # The finishing script reads 6_3_eco.odb in the build folder that it is given, so it runs in a folder of its own
-# whose 6_3_eco.odb is the closing round's database
+# whose 6_3_eco.odb is the last repair round's database
 $(eval $(call stage_signature,$(TOP)/6_final,flow/common/finish.tcl $(COMMON) $(TOP_SDC)))
-$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(TOP)/6_final.sig
+$(TOP)/6_final.odb: $(TOP)/6_6_eco.odb $(TOP)/6_final.sig
 	rm -rf $(TOP)/6_final_run
 	mkdir -p $(TOP)/6_final_run
-	ln -s ../6_4_eco.odb $(TOP)/6_final_run/6_3_eco.odb
+	ln -s ../6_6_eco.odb $(TOP)/6_final_run/6_3_eco.odb
 	BUILD_DIR=$(TOP)/6_final_run $(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
 	rm $(TOP)/6_final_run/6_3_eco.odb
 	mv $(TOP)/6_final_run/6_final.* $(TOP)/

@@ -9,8 +9,10 @@
 #   the pin (run tile-slew-1). Flat timing therefore misses setup by up to 124.1 ps on these endpoints (142 of them
 #   in run flat-timing-2), where sign-off, which times the top against those views, passes.
 # - Flat timing spreads the registers' clock arrivals over 125.0 ps at SS against 100.
-# This stage gives each such net repeaters and moves clock pads (see Clock balance), then routes the changed nets
-# again and takes the threshold swaps as the closing ECO does. It works at SS on the closing ECO's extracted wires.
+# In its "all" scope this stage gives each such net repeaters and moves clock pads (see Clock balance); in its
+# "electrical" scope, which the make file sets after the first run's route failed (run top-eco-4), only the pins over
+# the slew target get repeaters. It then routes the changed nets again and takes the threshold swaps as the closing
+# ECO does. It works at SS on the closing ECO's extracted wires.
 source flow/common/setup.tcl
 set source_db $build/6_4_eco.odb
 load_stage $source_db
@@ -68,6 +70,17 @@ foreach corner $corners {
   read_spef -corner $corner $build/6_4_close.spef
 }
 report_slack before
+
+# Scope: "electrical" gives repeaters only to the pins over the slew target. "all" adds the repeater trees on the tile
+# nets and the clock balance, whose first run left 117 router violations in the spine band (run top-eco-4).
+set repeat_scope electrical
+if {[info exists ::env(ECO_REPEAT_SCOPE)] && $::env(ECO_REPEAT_SCOPE) ne ""} {
+  set repeat_scope $::env(ECO_REPEAT_SCOPE)
+}
+if {$repeat_scope ni {electrical all}} {
+  error "eco repeat: unknown scope $repeat_scope"
+}
+report_line "scope $repeat_scope"
 
 proc pin_xy {iterm} {
   global micron
@@ -173,7 +186,9 @@ foreach inst [$block getInsts] {
     }
     if {$slack - $tile_loss_share * $slew < $tile_margin} {
       incr tile_pins_under
-      dict set tile_nets [$net getName] $net
+      if {$repeat_scope eq "all"} {
+        dict set tile_nets [$net getName] $net
+      }
     }
   }
 }
@@ -333,246 +348,249 @@ report_line "repeaters_inserted $inserted"
 # and the earliest registers get a pad of their own ahead of their clock pins, where the setup slack of the paths that
 # they launch covers it. The window is set in this session's figures (SS with the late derate), which run about 7%
 # over flat timing's: the tiles' latest register, at 558.6 ps in flat timing, stands near 597 ps here.
-set window_floor 500.0
-set window_ceiling 590.0
-set clock_setup_guard 15.0
-set pad_cell BUFx2_ASAP7_75t_L
+# In the electrical scope the clock stays as the closing ECO left it.
+set extra_nets [dict create]
+if {$repeat_scope eq "all"} {
+  set window_floor 500.0
+  set window_ceiling 590.0
+  set clock_setup_guard 15.0
+  set pad_cell BUFx2_ASAP7_75t_L
 
-# Registers of the top on clk, by clock pin, with their arrival
-proc is_register {master} {
-  return [expr {[$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-proc clock_arrival {iterm} {
-  return [get_property [sta_pin $iterm] arrival_max_rise]
-}
+  # Registers of the top on clk, by clock pin, with their arrival
+  proc is_register {master} {
+    return [expr {[$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]]}]
+  }
+  proc clock_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+  }
 
-# The registers and macros below a clock net, through buffers and clock gates
-proc clock_sinks {net} {
-  set registers {}
-  set macros 0
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master getType] ne "CORE"} {
-        incr macros
-      } elseif {[is_register $master]} {
-        lappend registers $iterm
-      } else {
-        foreach out [$inst getITerms] {
-          if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
+  # The registers and macros below a clock net, through buffers and clock gates
+  proc clock_sinks {net} {
+    set registers {}
+    set macros 0
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+          incr macros
+        } elseif {[is_register $master]} {
+          lappend registers $iterm
+        } else {
+          foreach out [$inst getITerms] {
+            if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+              lappend pending [$out getNet]
+            }
           }
         }
       }
     }
+    return [list $registers $macros]
   }
-  return [list $registers $macros]
-}
 
-# The clock pins of the top's registers on clk
-set clock_pins [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![is_register $master]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-      set pin [sta_pin $iterm]
-      set clocks [get_property $pin clocks]
-      if {[llength $clocks] == 1 && [get_name $clocks] eq "clk"} {
-        dict set clock_pins $iterm [get_property $pin arrival_max_rise]
-      }
-    }
-  }
-}
-set arrivals [lsort -real [dict values $clock_pins]]
-report_line [format "clock_registers %d from %.1f to %.1f ps" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
-
-# The worst setup slack into a register, and out of it
-proc register_slack {iterm side} {
-  set inst [$iterm getInst]
-  set worst 1e9
-  foreach other [$inst getITerms] {
-    set net [$other getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  # The clock pins of the top's registers on clk
+  set clock_pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_register $master]} {
       continue
     }
-    set type [[$other getMTerm] getIoType]
-    if {($side eq "in" && $type eq "INPUT") || ($side eq "out" && $type eq "OUTPUT")} {
-      set slack [get_property [sta_pin $other] slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-# Take pads out of the branches of the registers over the ceiling, latest first
-set extra_nets [dict create]
-set pads_removed 0
-set shifts [dict create]
-proc shifted_arrival {iterm} {
-  global clock_pins shifts
-  set arrival [dict get $clock_pins $iterm]
-  if {[dict exists $shifts $iterm]} {
-    set arrival [expr {$arrival - [dict get $shifts $iterm]}]
-  }
-  return $arrival
-}
-set refused [dict create]
-for {set step 0} {$step < 200} {incr step} {
-  set latest ""
-  set latest_arrival $window_ceiling
-  dict for {iterm arrival} $clock_pins {
-    set arrival [shifted_arrival $iterm]
-    if {$arrival > $latest_arrival && ![dict exists $refused $iterm]} {
-      set latest $iterm
-      set latest_arrival $arrival
-    }
-  }
-  if {$latest eq ""} {
-    break
-  }
-
-  # Walk up from the register to the first pad whose removal keeps every register under it above the floor
-  set net [$latest getNet]
-  set chosen ""
-  while {$net ne "NULL" && $chosen eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set input ""
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set input $iterm
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set pin [sta_pin $iterm]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name $clocks] eq "clk"} {
+          dict set clock_pins $iterm [get_property $pin arrival_max_rise]
+        }
       }
     }
-    if {$input eq ""} {
+  }
+  set arrivals [lsort -real [dict values $clock_pins]]
+  report_line [format "clock_registers %d from %.1f to %.1f ps" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+
+  # The worst setup slack into a register, and out of it
+  proc register_slack {iterm side} {
+    set inst [$iterm getInst]
+    set worst 1e9
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set type [[$other getMTerm] getIoType]
+      if {($side eq "in" && $type eq "INPUT") || ($side eq "out" && $type eq "OUTPUT")} {
+        set slack [get_property [sta_pin $other] slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    return $worst
+  }
+
+  # Take pads out of the branches of the registers over the ceiling, latest first
+  set pads_removed 0
+  set shifts [dict create]
+  proc shifted_arrival {iterm} {
+    global clock_pins shifts
+    set arrival [dict get $clock_pins $iterm]
+    if {[dict exists $shifts $iterm]} {
+      set arrival [expr {$arrival - [dict get $shifts $iterm]}]
+    }
+    return $arrival
+  }
+  set refused [dict create]
+  for {set step 0} {$step < 200} {incr step} {
+    set latest ""
+    set latest_arrival $window_ceiling
+    dict for {iterm arrival} $clock_pins {
+      set arrival [shifted_arrival $iterm]
+      if {$arrival > $latest_arrival && ![dict exists $refused $iterm]} {
+        set latest $iterm
+        set latest_arrival $arrival
+      }
+    }
+    if {$latest eq ""} {
       break
     }
-    if {[string match clock_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_cell} {
-      set load ""
+
+    # Walk up from the register to the first pad whose removal keeps every register under it above the floor
+    set net [$latest getNet]
+    set chosen ""
+    while {$net ne "NULL" && $chosen eq ""} {
+      set driver ""
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-          lappend load $iterm
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set driver $iterm
         }
       }
-      set delay [expr {[get_property [sta_pin [lindex $load 0]] arrival_max_rise] - [clock_arrival $input]}]
-      lassign [clock_sinks $net] registers macros
-      set fits [expr {!$macros && [llength $load] == 1}]
-      set lowest 1e9
-      set slack_in 1e9
-      foreach register $registers {
-        if {![dict exists $clock_pins $register]} {
-          continue
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set input $iterm
         }
-        set lowest [expr {min($lowest, [shifted_arrival $register] - $delay)}]
-        set slack_in [expr {min($slack_in, [register_slack $register in])}]
       }
-      puts [format "eco repeat: pad %s, %.1f ps, %d registers, lowest after %.1f ps, setup slack into them %.1f ps" \
-        [$inst getName] $delay [llength $registers] $lowest $slack_in]
-      if {$fits && $lowest >= $window_floor && $slack_in >= $delay + $clock_setup_guard} {
-        set chosen [list $inst $input $net $delay $registers]
+      if {$input eq ""} {
+        break
       }
+      if {[string match clock_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_cell} {
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend load $iterm
+          }
+        }
+        set delay [expr {[get_property [sta_pin [lindex $load 0]] arrival_max_rise] - [clock_arrival $input]}]
+        lassign [clock_sinks $net] registers macros
+        set fits [expr {!$macros && [llength $load] == 1}]
+        set lowest 1e9
+        set slack_in 1e9
+        foreach register $registers {
+          if {![dict exists $clock_pins $register]} {
+            continue
+          }
+          set lowest [expr {min($lowest, [shifted_arrival $register] - $delay)}]
+          set slack_in [expr {min($slack_in, [register_slack $register in])}]
+        }
+        puts [format "eco repeat: pad %s, %.1f ps, %d registers, lowest after %.1f ps, setup slack into them %.1f ps" \
+          [$inst getName] $delay [llength $registers] $lowest $slack_in]
+        if {$fits && $lowest >= $window_floor && $slack_in >= $delay + $clock_setup_guard} {
+          set chosen [list $inst $input $net $delay $registers]
+        }
+      }
+      set net [$input getNet]
     }
-    set net [$input getNet]
-  }
-  if {$chosen eq ""} {
-    puts [format "eco repeat: no pad can come out above %s (%.1f ps)" [[$latest getInst] getName] $latest_arrival]
-    dict set refused $latest 1
-    continue
-  }
-
-  # Join the pad's load to its input net, and take the pad and its output net away
-  lassign $chosen inst input net delay registers
-  set source [$input getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $source
-    }
-  }
-  $input disconnect
-  puts [format "eco repeat: %s comes out, %d registers %.1f ps earlier" [$inst getName] [llength $registers] $delay]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  dict set extra_nets [$source getName] $source
-  foreach register $registers {
-    set before 0.0
-    if {[dict exists $shifts $register]} {
-      set before [dict get $shifts $register]
-    }
-    dict set shifts $register [expr {$before + $delay}]
-  }
-  incr pads_removed
-}
-report_line "clock_pads_removed $pads_removed"
-report_line "clock_registers_left_over_ceiling [dict size $refused]"
-
-# A pad ahead of the registers under the floor, one for each clock net
-set early [dict create]
-dict for {iterm arrival} $clock_pins {
-  if {$arrival < $window_floor} {
-    set slack_out [register_slack $iterm out]
-    if {$slack_out < 20.0 + $clock_setup_guard} {
-      puts [format "eco repeat: %s at %.1f ps launches with %.1f ps of setup slack, no pad" [[$iterm getInst] getName] \
-        $arrival $slack_out]
+    if {$chosen eq ""} {
+      puts [format "eco repeat: no pad can come out above %s (%.1f ps)" [[$latest getInst] getName] $latest_arrival]
+      dict set refused $latest 1
       continue
     }
-    dict lappend early [[$iterm getNet] getName] $iterm
+
+    # Join the pad's load to its input net, and take the pad and its output net away
+    lassign $chosen inst input net delay registers
+    set source [$input getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    $input disconnect
+    puts [format "eco repeat: %s comes out, %d registers %.1f ps earlier" [$inst getName] [llength $registers] $delay]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict set extra_nets [$source getName] $source
+    foreach register $registers {
+      set before 0.0
+      if {[dict exists $shifts $register]} {
+        set before [dict get $shifts $register]
+      }
+      dict set shifts $register [expr {$before + $delay}]
+    }
+    incr pads_removed
   }
+  report_line "clock_pads_removed $pads_removed"
+  report_line "clock_registers_left_over_ceiling [dict size $refused]"
+
+  # A pad ahead of the registers under the floor, one for each clock net
+  set early [dict create]
+  dict for {iterm arrival} $clock_pins {
+    if {$arrival < $window_floor} {
+      set slack_out [register_slack $iterm out]
+      if {$slack_out < 20.0 + $clock_setup_guard} {
+        puts [format "eco repeat: %s at %.1f ps launches with %.1f ps of setup slack, no pad" [[$iterm getInst] getName] \
+          $arrival $slack_out]
+        continue
+      }
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  set pads_added 0
+  dict for {name iterms} $early {
+    set xs 0.0
+    set ys 0.0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [pin_xy $iterm] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      lappend pins [sta_pin $iterm]
+    }
+    set options [list -buffer_cell $pad_cell -load_pins $pins -buffer_name eco_clock_pad -net_name eco_clock_pad_net \
+      -location [list [format %.3f [expr {$xs / [llength $iterms]}]] [format %.3f [expr {$ys / [llength $iterms]}]]]]
+    if {[llength $pins] > 1} {
+      lappend options -net [get_nets -of_objects [lindex $pins 0]]
+    }
+    set inst [insert_buffer {*}$options]
+    if {[catch {$inst getMaster}]} {
+      set inst [sta::sta_to_db_inst $inst]
+    }
+    puts "eco repeat: [$inst getName] ahead of [llength $iterms] registers on $name"
+    incr pads_added
+  }
+  report_line "clock_pads_added $pads_added"
+  set arrivals {}
+  dict for {iterm arrival} $clock_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend arrivals [clock_arrival $iterm]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  report_line [format "clock_registers_after %d from %.1f to %.1f ps, before routing" [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end]]
+  report_slack edited
 }
-set pads_added 0
-dict for {name iterms} $early {
-  set xs 0.0
-  set ys 0.0
-  set pins {}
-  foreach iterm $iterms {
-    lassign [pin_xy $iterm] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-    lappend pins [sta_pin $iterm]
-  }
-  set options [list -buffer_cell $pad_cell -load_pins $pins -buffer_name eco_clock_pad -net_name eco_clock_pad_net \
-    -location [list [format %.3f [expr {$xs / [llength $iterms]}]] [format %.3f [expr {$ys / [llength $iterms]}]]]]
-  if {[llength $pins] > 1} {
-    lappend options -net [get_nets -of_objects [lindex $pins 0]]
-  }
-  set inst [insert_buffer {*}$options]
-  if {[catch {$inst getMaster}]} {
-    set inst [sta::sta_to_db_inst $inst]
-  }
-  puts "eco repeat: [$inst getName] ahead of [llength $iterms] registers on $name"
-  incr pads_added
-}
-report_line "clock_pads_added $pads_added"
-set arrivals {}
-dict for {iterm arrival} $clock_pins {
-  if {[$iterm getNet] ne "NULL"} {
-    lappend arrivals [clock_arrival $iterm]
-  }
-}
-set arrivals [lsort -real $arrivals]
-report_line [format "clock_registers_after %d from %.1f to %.1f ps, before routing" [llength $arrivals] \
-  [lindex $arrivals 0] [lindex $arrivals end]]
-report_slack edited
 
 # Size for setup, then repair hold with setup protected, as the closing ECO does
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
@@ -668,6 +686,28 @@ report_line "cells_inserted $buffers"
 report_line "cells_changed [llength $changed]"
 report_line "nets_rerouted [dict size $touched]"
 report_line "nets_rerouted_beside $neighbours"
+
+# The detailed route stopped on DRT-1231 at the write-data pins of this result SRAM in the closing ECO's first try
+# (run top-eco-3) and again in run top-eco-4, on nets that neither edit had touched, and each time routed once that
+# SRAM's nets had lost their wires, about 35 minutes later. So those wires go before the first try.
+foreach name {u_results/gen_bank[1].gen_lane[0].u_ram/u_ram} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco repeat: no instance $name to clear ahead of the route"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+      incr cleared
+    }
+  }
+  report_line "nets_cleared_at [$inst getName] $cleared"
+}
 
 # Drop the wires of the changed nets and route them globally
 dict for {name net} $touched {
