@@ -291,7 +291,9 @@ signed off yet.
        the latest gated branches and put 3 ahead of the earliest registers
        narrowed the spread in its own session from 132.3 to 91.6 ps, but its
        route left 117 violations and it wrote no database (run top-eco-4).
-       Open.
+       124.8 ps on the layout of run top-eco-6 (run flat-timing-4). The same
+       pad changes, part of a trial stopped before its route ended, gave
+       501.3 to 593.5 ps in its plan (run top-eco-7). Open.
    * - C-5
      - Setup -45.0 ps at SS on ``rsp_data`` into ``u_stage/return_data`` and
        -6.6 ps on ``req_addr[46]``.
@@ -306,7 +308,8 @@ signed off yet.
        had put in with 69 ps of hold to spare. The closing ECO sizes for
        setup with a 15 ps margin and keeps 10 ps of setup in its hold
        repair; sign-off's slack item then passes at +5.6 ps (runs
-       top-eco-3 and top-signoff-5).
+       top-eco-3 and top-signoff-5), and at +7.9 ps after the repeater
+       stages, where the whole run gives SIGNOFF PASS (run top-signoff-8).
    * - C-6
      - Hold -29.1 ps at FF on 44 endpoints between the dispatcher's broadcast
        register and its centre copy.
@@ -325,7 +328,8 @@ signed off yet.
        finds -4.6 ps at FF on 1 endpoint (run top-signoff-3). The closing
        ECO repairs hold with 8 ps of margin and its threshold swaps take the
        last two misses after its route; sign-off's slack item passes with
-       +0.2 ps at FF (runs top-eco-3 and top-signoff-5).
+       +0.2 ps at FF (runs top-eco-3 and top-signoff-5), and with +2.6 ps
+       after the repeater stages (run top-signoff-8).
    * - C-7
      - 766 slew misses at SS on buffer chains of long nets.
      - medium
@@ -339,7 +343,15 @@ signed off yet.
        pins on those nets see up to 580 ps, which no view limits; see C-9.
        A repeater midway along each of the 20 wires over 290 ps was part of
        run top-eco-4, whose route failed (117 violations in the spine band).
-       Open.
+       The same 20 repeaters alone, with the wires of the one result SRAM
+       whose pins had stopped the router twice cleared ahead of the route,
+       routed clean (run top-eco-5); sign-off then found one new pin at
+       324.7 ps, a scan link that the stage's own hold repair had given a
+       delay cell at its driver's end (run top-signoff-7). A last stage put
+       a repeater on it and on three more wires over 290 ps, with no hold
+       repair of its own (run top-eco-6), and sign-off's electrical item
+       passes in all 13 items, worst 291.2 ps at SS (run top-signoff-8).
+       Closed.
    * - C-8
      - The ring's port registers stand about 290 um from their pins, and
        ``ring_out_valid`` missed by 54.5 ps at placement.
@@ -356,7 +368,10 @@ signed off yet.
        centre's take and merge to the east buffer missed by 133.1 ps at SS
        (run top-eco-1), so the centre got a skid buffer of its own and a
        flit now crosses in 3 cycles (run ring-centre-1, bench run
-       ringmerge). Not yet timed after routing. Open.
+       ringmerge). Routed with it, the ring paths pass with +37.2 ps at SS
+       on the extracted wires (run top-route-6), and sign-off's slack item
+       passes on the delivered layout (run top-signoff-8). Placement alone
+       still misses (``top_place_setup``). Open at placement only.
    * - C-9
      - Flat timing gave -147.4 ps on a path that sign-off timed at -45.0 ps.
      - medium
@@ -373,4 +388,8 @@ signed off yet.
        flat-timing-3). Repeater trees on the 92 broadcast nets whose tile
        pins' slack less a third of their slew was under 30 ps (187
        repeaters) were part of run top-eco-4, whose route failed in the
-       spine band. Open.
+       spine band. On the layout of run top-eco-6 the miss is -123.7 ps
+       (run flat-timing-4). Sizing the 91 drivers of those nets to
+       ``BUFx16f`` took the estimate's pins under zero from 147 to 26 in
+       its plan, but that trial was stopped before its route ended (run
+       top-eco-7). Open.

@@ -10,17 +10,19 @@ writes leaf records back. What is seen at the ports and in the registers is
 defined in the Buru-TLAS interface specification, and the reasons behind the
 layout are in the Buru-TLAS design plan.
 
-The macro is not signed off. Every figure below names the run that produced
-it. Layout figures come from the routed top of run top-route-6 after its ECO
-stage (run top-eco-2), and the abstract and timing models were written from
-that layout in run top-models-2. Timing, power and IR-drop figures come from
-the sign-off runs of that layout, top-signoff-3 and top-signoff-4, the second
-of which ran every check. Flat timing of the macro with its tiles comes from
-run flat-timing-2. A closing ECO stage on that layout (run top-eco-3) then
-resized and added a few hundred cells without moving a pin or a strap, and
-sign-off's timing, LVS and routing items on its layout are in run
-top-signoff-5. The views in ``views/`` were written from that last layout.
-Except for the pending items below, no figure comes from it.
+Both levels give SIGNOFF PASS from the sign-off command: the top in run
+top-signoff-8 and the tile in run tile-signoff-8. The macro still misses two
+of its targets, in the project's own flat timing of the top with its tiles
+(setup at SS on the broadcast into the tiles, and the skew over every
+register, run flat-timing-4), so no release is stated; see Known limits.
+Every figure below names the run that produced it. Layout figures come from
+the routed top of run top-route-6 after its ECO stages; the first of them
+(run top-eco-2) is the layout of runs top-models-2, top-signoff-3 and
+top-signoff-4, which give many of the timing, power and IR-drop figures
+below. Three later stages (runs top-eco-3, top-eco-5 and top-eco-6) resized
+and added a few hundred cells without moving a pin or a strap. The
+delivered layout is that of run top-eco-6: the views in ``views/`` were
+written from it (run top-models-3), and its sign-off run is top-signoff-8.
 
 Outline and orientation
 -----------------------
@@ -207,11 +209,11 @@ and 8 ps hold uncertainty that each copy's timing already includes, and by
 the ring margins given under Placement in the row.
 
 Inside the macro, flat timing of the delivered top with its twelve tiles
-puts the latest register at 585.7 ps at SS, within the specification's
-595 ps, and the tiles' registers at 506.4 to 558.6 ps (run flat-timing-3).
-The skew over every register is 125.0 ps at SS against 100 ps, all of it
-within the top level's own tree (``u_bin/capture_morton`` at 460.7 ps to
-broadcast registers at 585.7 ps), and 96.7 ps at FF.
+puts the latest register at 585.3 ps at SS, within the specification's
+595 ps, and the tiles' registers at 505.4 to 558.7 ps (run flat-timing-4).
+The skew over every register is 124.8 ps at SS against 100 ps, all of it
+within the top level's own tree (``u_bin/capture_morton`` at 460.5 ps to
+broadcast registers at 585.3 ps), and 96.6 ps at FF.
 
 ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, and serves only
 the APB block. It enters on the north edge at x = 242.316 um (abstract of run
@@ -417,28 +419,31 @@ abstract, and it stops on any difference.
 pin order file, and ``make top-ring-pin-check`` checks the ring pins of an
 abstract. The pin order file was written again from the routed database of
 run top-eco-2, since the pin placer had moved 878 of the 2,131 pins within
-their regions (run top-models-2). The abstract of run top-models-2 matches it
-in all 2,183 shapes of 2,131 pins.
+their regions (run top-models-2). The abstract of the delivered layout
+matches it in all 2,183 shapes of 2,131 pins (run top-models-3).
 
 ``make top-views`` writes the abstract and the three timing models from the
 final database and sign-off's extraction. The timing models carry the
 macro's on-chip variation derates as annotated delays. ``make
 top-model-check`` compares every setup, hold and clock-to-output arc of each
-model with the macro's own timing and allows 10 ps. On the layout of run
-top-eco-2 all 5,352 arcs of each corner agree, within 3.8 ps at SS, 2.7 ps
-at TT and 2.0 ps at FF (run top-models-2). A model holds one clock to output
+model with the macro's own timing and allows 10 ps. On the delivered layout
+(run top-eco-6) all 5,352 arcs of each corner agree, within 3.8 ps at SS,
+2.7 ps at TT and 2.0 ps at FF (run top-models-3), as on the layout of run
+top-eco-2 (run top-models-2). A model holds one clock to output
 figure, the latest arrival, so hold at your level is optimistic by up to
 273.7 ps at SS, 209.5 ps at TT and 171.0 ps at FF on a path that the macro
-launches (``rsp_ready``, run top-models-2). No hand-off folder of the current
-top exists. In run top-models-2 ``make handoff`` stopped at the pin order
-check and copied nothing, and it has not run since the pin order file was
-written again.
+launches (``rsp_ready``, run top-models-2). On the delivered layout ``make
+handoff`` passes the pin order, ring pin and crossbar checks and collects
+its 12 files, and the views that it rebuilds equal those in ``views/`` byte
+for byte (run top-handoff-2); it ran in this project's build folder, not on
+a clean checkout.
 
 Known limits
 ------------
 
-- The macro is not signed off. Every open item stands in ``signoff/pending``
-  with its figure, listed below.
+- The macro passes sign-off at both levels, but flat timing and the skew
+  target fail. Every open item stands in ``signoff/pending`` with its
+  figure, listed below.
 - The three SPEF files are identical, because sign-off extracts with the kit's
   single rule set at every corner (run top-signoff-3).
 - The constraints refer the port budgets to the mean register arrival through
@@ -450,12 +455,13 @@ Known limits
 - Inside the macro, the broadcast reaches the hold buffers behind the tiles'
   input pins with up to 755 ps of slew, which neither the tiles' timing views
   nor the constraints limit. Sign-off therefore reads +59.8 ps on a path that
-  flat timing misses by 125.1 ps (run flat-timing-2), and by 124.1 ps on the
-  delivered layout (run flat-timing-3). A 100 ps slew limit at the tile
+  flat timing misses by 125.1 ps (run flat-timing-2), and by 123.7 ps on the
+  delivered layout (run flat-timing-4). A 100 ps slew limit at the tile
   inputs has been tried on a top taken to global route only (runs
-  tile-slew-1 and tile-slew-2), and repeaters on the delivered layout failed
-  to route (run top-eco-4); the delivered layout and views have neither.
-  These paths do not reach a port.
+  tile-slew-1 and tile-slew-2), repeater trees on those nets failed to route
+  (run top-eco-4), and a trial that sizes their drivers up was stopped
+  before its route ended (run top-eco-7); the delivered layout and views
+  have none of them. These paths do not reach a port.
 
 .. list-table::
    :header-rows: 1
@@ -472,17 +478,12 @@ Known limits
        paths then pass at SS. On the routed top, sign-off finds no miss on a
        ring port (run top-signoff-3).
      - top-place-13, top-place-10, top-cts-9
-   * - ``buru_tlas:electrical``
-     - 4 pins over the 320 ps slew limit at SS (3 at TT, 2 at FF) in both
-       modes, worst ``place12783/A`` at 365.4 ps, inputs of buffers at the
-       far end of long wires, on the layout of the closing ECO
-     - top-eco-3, top-signoff-5
    * - ``flat_timing``
-     - setup -124.1 ps at SS from the broadcast registers into the tiles'
-       input registers, and skew 125.0 ps at SS against 100 within the top
-       level's own tree; FF passes, with hold +0.2 ps as in sign-off
-     - flat-timing-3, on the layout of top-eco-3
+     - setup -123.7 ps at SS from the broadcast registers into the tiles'
+       input registers, and skew 124.8 ps at SS against 100 within the top
+       level's own tree; FF passes, with hold +2.6 ps as in sign-off
+     - flat-timing-4, on the layout of top-eco-6
    * - ``check_targets``
-     - clock skew 125.0 ps at SS against 100 over every register of the
-       macro. Clock insertion (585.7 ps) and every other target pass.
-     - flat-timing-3
+     - clock skew 124.8 ps at SS against 100 over every register of the
+       macro. Clock insertion (585.3 ps) and every other target pass.
+     - flat-timing-4

@@ -889,6 +889,94 @@ without fill, taps or macros.
      -
      -
      - top-handoff-1
+   * - top-eco-5
+     - top
+     - f508880, on top-eco-3
+     - repeater stage, electrical scope; routed clean
+     - +15.2
+     - 0
+     - +0.7
+     -
+     - 0 router violations
+     -
+     - top-eco-5
+   * - top-signoff-7
+     - top
+     - f508880, on top-eco-5
+     - whole sign-off run, SIGNOFF FAIL (29 pass; faults on stale block timing, electrical 1 pin)
+     - +7.9
+     - 0
+     - +2.6
+     -
+     - 0 beyond the stock rules
+     - 7,541.0
+     - top-signoff-7
+   * - top-eco-6
+     - top
+     - f508880, on top-eco-5
+     - last repair stage, electrical scope; routed clean
+     - +15.2
+     - 0
+     - +0.7
+     -
+     - 0 router violations
+     -
+     - top-eco-6
+   * - top-models-3
+     - top
+     - f508880, on top-eco-6
+     - views, model arcs, pin, crossbar and abutment checks; all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-models-3
+   * - flat-timing-4
+     - top
+     - f508880, on top-eco-6
+     - flat timing; setup and skew fail at SS
+     - -123.7
+     - -4,203.2
+     - +2.6
+     -
+     -
+     -
+     - flat-timing-4
+   * - top-eco-7
+     - top
+     - f508880, on top-eco-5
+     - last repair stage, flat scope (trial); stopped in its route
+     - +15.2 (before routing)
+     -
+     - +0.7 (before routing)
+     -
+     -
+     -
+     - top-eco-7
+   * - top-signoff-8
+     - top
+     - f508880, on top-eco-6
+     - whole sign-off run, SIGNOFF PASS (31 items)
+     - +7.9
+     - 0
+     - +2.6
+     -
+     - 0 beyond the stock rules
+     - 7,541.4
+     - top-signoff-8
+   * - top-handoff-2
+     - top
+     - f508880, on top-eco-6
+     - hand-off views and checks, scan shift; both pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-handoff-2
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

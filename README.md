@@ -12,22 +12,22 @@ records, hold results and keep the bin table.
 
 ![Routed transform tile, cells coloured by threshold voltage (SLVT red, LVT orange, RVT blue), M5 straps and spine-edge pins in green](runs/pictures/xform_tile_6_final.png)
 
-The design is **not signed off**. The transform tile is routed, streamed to
-GDS and signed off (SIGNOFF PASS, runs tile-signoff-6 to tile-signoff-8).
-The top on the current RTL routes clean (run top-route-6), and two ECO
-stages on its routed database (runs top-eco-2 and top-eco-3) repair hold,
-setup and slew. The whole sign-off run of that layout gives SIGNOFF OPEN:
-30 items pass, DRC, LVS, routing, slack (+5.6 ps setup at SS, +0.2 ps hold
-at FF), clocks, static IR drop (1.93% on VDD), bench, coverage, mutants,
-goals and faults among them, and only `electrical` stays open, on 4 pins
-over the 320 ps slew limit at SS at the far end of long wires (run
-top-signoff-6, `runs/top-signoff-6.rst`). Flat timing of the top with its
-tiles still misses setup by 124.1 ps at SS on the broadcast into the tiles,
-whose input slew the tile views do not model, and the skew over every
-register is 125.0 ps against 100 (run flat-timing-3). A repeater stage for
-all three failed in its detailed route (run top-eco-4). See Status.
+Both levels give SIGNOFF PASS from the `signoff` command. The transform
+tile is routed, streamed to GDS and signed off (runs tile-signoff-6 to
+tile-signoff-8). The top on the current RTL routes clean (run top-route-6),
+and four ECO stages on its routed database (runs top-eco-2, top-eco-3,
+top-eco-5 and top-eco-6) repair hold, setup and slew. The whole sign-off run
+of that layout gives SIGNOFF PASS with 31 items: DRC, LVS, routing, slack
+(+7.9 ps setup at SS, +2.6 ps hold at FF), clocks, electrical, static IR
+drop (1.93% on VDD), bench, coverage, mutants, goals and faults among them
+(run top-signoff-8, `runs/top-signoff-8.rst`). The design is nevertheless
+not complete against its targets: the project's own flat timing of the top
+with its tiles misses setup by 123.7 ps at SS on the broadcast into the
+tiles, whose input slew the tile views do not model, and the skew over
+every register is 124.8 ps against 100 (run flat-timing-4), so `make
+signoff` as a whole fails and no release is stated. See Status.
 
-![Routed top level (run top-route-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_2_route.png)
+![Routed top level after the last repair stage (run top-eco-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_6_eco.png)
 
 ## Targets and measured results
 
@@ -37,18 +37,18 @@ Figures name the run that made them; run records are in `runs/`.
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
 | Clock, tile | 1.0 GHz at SS | +34.4 ps setup at SS, +17.5 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-6.rst` |
-| Clock, top | 1.0 GHz at SS | +5.6 ps setup at SS and +0.2 ps hold at FF after the closing ECO, routed and extracted (sign-off slack item, SIGNOFF OPEN on electrical only) | `runs/top-signoff-6.rst` |
+| Clock, top | 1.0 GHz at SS | +7.9 ps setup at SS and +2.6 ps hold at FF after the last repair stage, routed and extracted; SIGNOFF PASS | `runs/top-signoff-8.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
-| Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-6), tile 6,311.2 um2 (`goals` passes, run tile-signoff-8) | `runs/signoff.csv` |
+| Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-8), tile 6,311.2 um2 (`goals` passes, run tile-signoff-8) | `runs/signoff.csv` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit 02b67bb (top), f1ffd83 (tile) |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit 02b67bb (top), f1ffd83 (tile) |
-| Clock insertion and skew | at most 595 ps and 100 ps | 585.7 ps at the latest register, 125.0 ps of skew at SS and 96.7 ps at FF, in flat timing of the layout of run top-eco-3 with its tiles | `runs/flat-timing-3.rst` |
-| Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 3.8 ps, on the layout of run top-eco-2 | `runs/top-models-2.rst` |
-| Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup with at least 328.9 ps at SS and hold with 76.1 ps at FF on every ring path | `runs/top-models-2.rst` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 1.93% on VDD, passing (layout of run top-eco-3, run top-signoff-6; 1.69% on VSS on the layout before, run top-signoff-4) | `runs/tile-signoff-2.rst`, `runs/top-signoff-6.rst` |
+| Clock insertion and skew | at most 595 ps and 100 ps | 585.3 ps at the latest register, 124.8 ps of skew at SS (fails) and 96.6 ps at FF, in flat timing of the layout of run top-eco-6 with its tiles | `runs/flat-timing-4.rst` |
+| Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 3.8 ps, on the layout of run top-eco-6 | `runs/top-models-3.rst` |
+| Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup with at least 329.1 ps at SS and hold with 130.0 ps at FF on every ring path | `runs/top-models-3.rst` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed in sign-off's ir check; top 1.93% on VDD and 1.69% on VSS, passing (layout of run top-eco-6, run top-signoff-8) | `runs/tile-signoff-2.rst`, `runs/top-signoff-8.rst` |
 
 ## Test command
 
@@ -103,6 +103,17 @@ Closed:
   tile-signoff-2 to tile-signoff-6, and again on this state with 27 checks
   passing, runs tile-signoff-7 and tile-signoff-8), with views rewritten with its wires and
   derates (run tile-views-1).
+- Top sign-off: the whole sign-off run of the layout after the last repair
+  stage gives SIGNOFF PASS with 31 items (run top-signoff-8,
+  `runs/top-signoff-8.rst`): setup +7.9 ps at SS, hold +2.6 ps at FF,
+  slew at most 291.2 ps at SS against 320, clock slew 53.5 ps at TT, port
+  register skew 39.6 ps, IR drop 1.93% and 1.69%, DRC with no marker
+  beyond the stock rules, LVS, routing, bench, coverage, mutants, goals and
+  the five faults. The two repair stages before it (runs top-eco-5 and
+  top-eco-6) put repeaters midway on the 24 wires whose far pins were over
+  290 ps at SS, with the wires of one result SRAM, whose pins had stopped
+  the router twice (DRT-1231), cleared ahead of each route; both routes
+  ended with no violation.
 - Top on the current RTL through every stage (runs top-place-18 to
   top-route-6 and top-eco-2, `runs/top-route-6.rst`): detailed route with
   no router violation after 10 iterations, and a first ECO round whose
@@ -116,12 +127,12 @@ Closed:
   DONE's hold and priority (run ring-centre-1), and on the routed top's
   extracted wires the ring paths pass with +37.2 ps at SS (run
   top-route-6).
-- Hand-off checks on the layout of run top-eco-2 (`runs/top-models-2.rst`):
-  5,352 model arcs a corner agree with the block's timing within 3.8 ps,
-  all 258 ring pin pairs match, all 107 crossbar stripes are free, and two
-  abutted copies pass setup (+328.9 ps at SS) and hold (+76.1 ps at FF) on
-  every ring path. The pin order file was written again from this layout,
-  and the abstract's pins match it.
+- Hand-off checks on the delivered layout of run top-eco-6
+  (`runs/top-models-3.rst`): 5,352 model arcs a corner agree with the
+  block's timing within 3.8 ps, all 258 ring pin pairs match, all 2,131
+  pins match the pin order file, all 107 crossbar stripes are free, and two
+  abutted copies pass setup (+329.1 ps at SS) and hold (+130.0 ps at FF) on
+  every ring path. The views in `views/` are these.
 - Top floorplan within the 12 um channel limit, laid on the supply lattice,
   with no supply shape in the M7 crossbar stripes (`runs/top-place-3.rst`).
 - Four-state simulation in Icarus: no control output unknown after reset
@@ -133,55 +144,41 @@ Closed:
   flat-timing-2).
 
 Open, with what was measured:
-- Top sign-off. The whole sign-off run of the closing ECO's layout (run
-  top-signoff-6, `runs/top-signoff-6.rst`) gives SIGNOFF OPEN: 30 items
-  pass, and `electrical` is open on 4 pins over the 320 ps slew limit at
-  SS (3 at TT, 2 at FF), worst `place12783/A` at 365.4 ps, inputs of
-  placement buffers at the far end of 110 to 130 um wires along the spine,
-  which driver sizing cannot bring under the limit (`buru_tlas:electrical`
-  in `signoff/pending`). The layout before the closing ECO (run
-  top-signoff-4) had setup -1.7 ps, hold -4.6 ps, clock slew misses and 53
-  slew pins; the closing ECO stage (run top-eco-3, `runs/top-eco-3.rst`)
-  moved five clock leaf drivers, sized up 194 drivers, sized for setup,
-  repaired hold and routed clean.
-- Flat timing misses setup by 124.1 ps at SS on the closing ECO's layout
-  (`runs/flat-timing-3.rst`), and by 125.1 ps on 142 broadcast bits into the
-  tiles on the layout before it (`runs/flat-timing-2.rst`), which sign-off
-  times at +59.8 ps. The
-  broadcast reaches the tiles' input hold buffers at up to 580 ps of slew;
+- Flat timing misses setup by 123.7 ps at SS (TNS -4,203.2 ps) on the
+  delivered layout (`runs/flat-timing-4.rst`), and by 125.1 ps on 142
+  broadcast bits into the tiles on an earlier layout
+  (`runs/flat-timing-2.rst`), which sign-off times at +59.8 ps. The
+  broadcast reaches the tiles' input hold buffers at up to 687 ps of slew;
   the tile views' input arcs are characterised at a sharp edge, and no
   view or constraint limits slew at a tile pin. A trial that writes the
   views' setup arcs at a 100 ps input limit and sets that limit on the
-  tile pins took the pins over 100 ps from 7,380 to 15 at placement, but
-  setup at placement went from -9.3 to -43.0 ps on `ring_out_valid`
-  (run tile-slew-1, on the branch `tile-slew`); it was not routed. Flat
-  skew is 125.0 ps at SS against 100, between `u_bin/capture_morton[10]`
-  and the broadcast registers, within the top's own tree; insertion passes
-  at 585.7 ps (run flat-timing-3).
-- A repeater stage on the closing ECO's layout (`runs/top-eco-4.rst`) put
-  207 repeaters on the 20 wires over 290 ps and on 92 broadcast nets into
-  the tiles, took 14 balancing pads out of the latest clock branches and
-  added 3 ahead of the earliest registers (clock arrivals in its own
-  session from 493.9 to 626.2 ps down to 501.7 to 593.3 ps, before
-  routing), and repaired hold with 45 buffers. Its detailed route settled
-  at 117 violations in the spine band and it wrote no layout, so the
-  finishing stage still reads the closing ECO's database; the stage stays
-  as `make top-repeat-trial`.
-- `make signoff-check-targets` fails on that skew (125.0 ps) and passes the
-  rest.
+  tile pins was taken through the clock tree and global route (runs
+  tile-slew-1 and tile-slew-2, on the branch `tile-slew`), not routed in
+  detail. Repeater trees on those nets failed in detailed route (run
+  top-eco-4), and a trial that sizes their 91 drivers to `BUFx16f` (147
+  pins under the estimate's zero down to 26 in its plan) was stopped in
+  its route (run top-eco-7). Flat skew is 124.8 ps at SS against 100,
+  between `u_bin/capture_morton[10]` at 460.5 ps and the broadcast
+  registers at 585.3 ps, within the top's own tree; insertion passes at
+  585.3 ps (run flat-timing-4). Clock pad changes that narrowed the spread
+  in the stage's own session before routing, from 132.3 to 91.6 ps (run
+  top-eco-4) and from 132.2 to 92.2 ps (run top-eco-7), were part of two
+  trials, neither of which ended its route.
+- `make signoff-check-targets` fails on that skew (124.8 ps) and passes the
+  rest (run flat-timing-4).
 - At placement the ring's port registers stay about 290 um from their pins
   (`top_place_setup`); the clock-tree stage moves them beside their pins.
 - `make signoff` end to end from a clean checkout has not run to its end on
   this flow. The tile was rebuilt from synthesis to its views in 40 min 38 s
   with views equal byte for byte to those of run tile-signoff-6
   (`runs/build-signatures.rst`).
-- Release 1.0 is not stated, since the top is not signed off. On the
-  current layout `make handoff` passes (12 files, with the pin order, ring
-  pin and crossbar checks) and rebuilds views byte for byte equal to those
-  committed in `views/`, and the scan shift simulation flushes all 56 top
-  and 4 tile chains without a failure (run top-handoff-1,
-  `runs/top-handoff-1.rst`); both ran on this checkout's build, not on a
-  clean checkout.
+- Release 1.0 is not stated, since flat timing and the skew target fail.
+  On the delivered layout `make handoff` passes (12 files, with the pin
+  order, ring pin and crossbar checks) and rebuilds views byte for byte
+  equal to those committed in `views/`, and the scan shift simulation
+  flushes all 56 top and 4 tile chains without a failure (run
+  top-handoff-2, `runs/top-handoff-2.rst`); both ran on this checkout's
+  build, not on a clean checkout.
 - The top holds about 48,000 cells after routing against its planned 16,000
   and its sign-off setting of 32,000; the tile 26,648 routed against 23,000.
 - The 34 reset synchronizer flops (17 synchronizers) are not scan flops,
