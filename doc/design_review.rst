@@ -292,8 +292,8 @@ signed off yet.
        narrowed the spread in its own session from 132.3 to 91.6 ps, but its
        route left 117 violations and it wrote no database (run top-eco-4).
        124.8 ps on the layout of run top-eco-6 (run flat-timing-4). The same
-       pad changes, part of a trial stopped before its route ended, gave
-       501.3 to 593.5 ps in its plan (run top-eco-7). Open.
+       pad changes, part of a trial whose routed layout missed setup at the
+       top, gave 501.3 to 593.5 ps in its plan (run top-eco-7). Open.
    * - C-5
      - Setup -45.0 ps at SS on ``rsp_data`` into ``u_stage/return_data`` and
        -6.6 ps on ``req_addr[46]``.
@@ -391,5 +391,6 @@ signed off yet.
        spine band. On the layout of run top-eco-6 the miss is -123.7 ps
        (run flat-timing-4). Sizing the 91 drivers of those nets to
        ``BUFx16f`` took the estimate's pins under zero from 147 to 26 in
-       its plan, but that trial was stopped before its route ended (run
-       top-eco-7). Open.
+       its plan, but once routed that trial missed setup at the top by
+       75.6 ps at SS: each sized driver's input slowed the long wire before
+       it (run top-eco-7). Open.

@@ -459,8 +459,8 @@ Known limits
   delivered layout (run flat-timing-4). A 100 ps slew limit at the tile
   inputs has been tried on a top taken to global route only (runs
   tile-slew-1 and tile-slew-2), repeater trees on those nets failed to route
-  (run top-eco-4), and a trial that sizes their drivers up was stopped
-  before its route ended (run top-eco-7); the delivered layout and views
+  (run top-eco-4), and a trial that sizes their drivers up missed setup at
+  the top by 75.6 ps once routed (run top-eco-7); the delivered layout and views
   have none of them. These paths do not reach a port.
 
 .. list-table::

@@ -63,5 +63,6 @@ flat-timing-3 (-124.1 ps, 125.0 ps):
 
 All other targets of that check pass (utilization, SLVT shares of 24.6%
 and 17.2%, the M7 crossbar stripes, the ring pin pairs, channels and the
-outline). The trial of run top-eco-7, which aims at both misses, was
-stopped before its route ended.
+outline). The trial of run top-eco-7, which aims at both misses, routed
+clean but missed setup at the top by 75.6 ps at SS, so no flat timing ran
+on it.

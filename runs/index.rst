@@ -947,12 +947,12 @@ without fill, taps or macros.
    * - top-eco-7
      - top
      - f508880, on top-eco-5
-     - last repair stage, flat scope (trial); stopped in its route
-     - +15.2 (before routing)
+     - last repair stage, flat scope (trial); routed clean, setup missed
+     - -75.6
+     - -586.0
+     - -2.5
      -
-     - +0.7 (before routing)
-     -
-     -
+     - 0 router violations
      -
      - top-eco-7
    * - top-signoff-8

@@ -7,8 +7,8 @@ on the database of run top-eco-5 and that stage's extraction. In its
 gives a repeater midway to each wire whose far pin is over the 290 ps slew
 target at SS, and repairs no hold, so that it puts no delay cell of its own
 on a long wire. Its ``flat`` scope (driver sizing on the broadcast into the
-tiles, clock pads and hold repair) is a trial, run on its own (see the
-section Flat scope in run top-eco-7).
+tiles, clock pads and hold repair) is a trial, run on its own (run
+top-eco-7).
 
 It ran as ``make build/buru_tlas/6_6_eco.odb`` at eight threads, from 11:27
 to 12:25 on 2026-12-25 (58 min, 47 min of it in the detailed route), beside

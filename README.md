@@ -156,14 +156,15 @@ Open, with what was measured:
   tile-slew-1 and tile-slew-2, on the branch `tile-slew`), not routed in
   detail. Repeater trees on those nets failed in detailed route (run
   top-eco-4), and a trial that sizes their 91 drivers to `BUFx16f` (147
-  pins under the estimate's zero down to 26 in its plan) was stopped in
-  its route (run top-eco-7). Flat skew is 124.8 ps at SS against 100,
+  pins under the estimate's zero down to 26 in its plan) routed clean but
+  missed setup by 75.6 ps at SS in its own timing, since each sized
+  driver's input slowed the long wire before it (run top-eco-7). Flat skew is 124.8 ps at SS against 100,
   between `u_bin/capture_morton[10]` at 460.5 ps and the broadcast
   registers at 585.3 ps, within the top's own tree; insertion passes at
   585.3 ps (run flat-timing-4). Clock pad changes that narrowed the spread
   in the stage's own session before routing, from 132.3 to 91.6 ps (run
-  top-eco-4) and from 132.2 to 92.2 ps (run top-eco-7), were part of two
-  trials, neither of which ended its route.
+  top-eco-4) and from 132.2 to 92.2 ps (run top-eco-7), were part of those
+  two trials; neither gave a layout that sign-off would pass.
 - `make signoff-check-targets` fails on that skew (124.8 ps) and passes the
   rest (run flat-timing-4).
 - At placement the ring's port registers stay about 290 um from their pins
