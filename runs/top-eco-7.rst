@@ -12,7 +12,7 @@ skew over every register.
 Two starts on 2026-12-25:
 
 - 12:39: stopped at 13:08, 15 minutes into the first route iteration, by a
-  memory guard of this session, when the route (about 29 GB) and the first
+  memory guard script that ran beside it, when the route (about 29 GB) and the first
   start of the sign-off run top-signoff-8 left 1 GB free.
 - 13:54 to 14:59, beside the second start of that sign-off run: routed
   clean, then missed setup in its own timing after extraction and stopped
