@@ -394,3 +394,52 @@ signed off yet.
        its plan, but once routed that trial missed setup at the top by
        75.6 ps at SS: each sized driver's input slowed the long wire before
        it (run top-eco-7). Open.
+
+Configuration and status crossing
+---------------------------------
+
+Bench cases written from the interface specification's rules for the
+configuration transfer and STATUS failed on the RTL of commit 6ce5a1c
+(run config-crossing-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X-1
+     - The copy changes valid, enable, cluster id and bounds at one edge,
+       while the ring's match flags were registered against the id of one
+       or two cycles earlier. In the two cycles after each change a BUILD
+       for the old id was taken and built with the new bounds: after every
+       core reset (id 0 to the block's own) and at a COMMIT that changes the
+       id.
+     - high
+     - The copy stages the new id two cycles ahead, and every match flag is
+       set against the id of the cycle in which it is used. The ring loses
+       no cycle.
+     - Bench runs apb, corereset and ring (seven COMMITs under saturated
+       traffic, at most 3 cycles a flit) fail on commit 6ce5a1c and pass on
+       the changed RTL. Layout and sign-off of the changed RTL have not run
+       to their end.
+   * - X-2
+     - A CTRL write served just after an APB reset was committed by the
+       refresh, which loaded the working registers two or more ``pclk``
+       edges after the release.
+     - high
+     - A refresh without a COMMIT loads the reset values.
+     - Bench run apbreset fails on commit 6ce5a1c and passes on the changed
+       RTL.
+   * - X-3
+     - STATUS read 0 during a core reset that fell while a status transfer
+       was open, and read a 13-cycle-old word after an APB reset.
+     - medium
+     - A core reset lets an open transfer finish and starts none until it
+       ends. The ``pclk`` side leaves an APB reset acknowledging, so the
+       first word after it is fresh.
+     - Bench runs corereset and apbreset fail on commit 6ce5a1c and pass on
+       the changed RTL.

@@ -98,8 +98,9 @@ the core is out of reset, and the L2 can return records at one a cycle.
 Ring flits
 ----------
 
-A flit is 256 bits. The block decodes only the fields below, and passes
-every other flit unchanged and in order.
+A flit is 256 bits. It passes through three buffers of two entries each
+(west, centre and east), so the block holds up to six flits. The block decodes
+only the fields below, and passes every other flit unchanged and in order.
 
 .. list-table::
    :header-rows: 1
@@ -143,27 +144,36 @@ every other flit unchanged and in order.
 
 A BUILD whose cluster field equals the cluster id in the core's copy of the
 configuration is accepted when that copy is valid, the block is enabled and
-the command queue has a free entry. An accepted BUILD leaves the ring. A BUILD
-for this cluster that finds the queue full (one build running and one
-waiting), the copy invalid or the block disabled passes on unchanged, so the
-builder sees it return.
+the command queue has a free entry. A BUILD is judged in every cycle in which
+it waits at the head of the centre buffer, against the queue and the copy of
+that cycle. An accepted BUILD leaves the ring. A BUILD for this cluster that
+finds the queue full (one build running and one waiting), the copy invalid or
+the block disabled passes on unchanged, so the builder sees it return.
 
 When a build has written its last bin table record, the block puts a DONE flit
 on the ring. The DONE becomes ready one clock edge after that record's write
-transfer. It takes the first cycle in which no passing flit needs the east
-output. If passing flits fill 16 cycles in a row after the DONE became ready,
-``ring_in_ready`` is held low for one cycle to make room. When flits wait in
-the block because ``ring_out_ready`` was low, that hold frees no slot, and the
-DONE goes ahead of the waiting flits after the 17th. At most 17 flits that
-enter after the DONE became ready therefore leave ahead of it.
+transfer. It enters the centre buffer in the first cycle in which that buffer
+has room and takes no passing flit from the west buffer. It then takes one
+cycle there and one in the east buffer, like any flit, so on an idle ring it
+is on ``ring_out_data`` two edges after it became ready. While it waits, the
+block counts the passing flits that move from the west buffer to the centre
+buffer, in cycles that need not be consecutive. After the 16th,
+``ring_in_ready`` is held low for one cycle to make room. After the 17th, the
+centre buffer takes no more passing flits until the DONE is in, so at most 17
+flits that enter after the DONE became ready leave ahead of it.
 The cluster field of the DONE flit is the cluster id of the build's snapshot,
 which equals the cluster field of the BUILD.
+
+The block holds one DONE at a time. A finished build counts as running, in
+the queue and in STATUS, until its DONE becomes ready. When an earlier DONE is
+still held, that is one edge after the ring stage takes it.
 
 A flit takes at most 3 cycles from ``ring_in_data`` to ``ring_out_data``
 when ``ring_out_ready`` is high. In general, a flit leaves by the first rising
 edge with ``ring_out_ready`` high that is at least 3 cycles after it entered
-and after the flit ahead of it, a DONE included, has left. The block holds up
-to six flits.
+and after the flit ahead of it has left. A DONE is ahead of every flit that
+enters the centre buffer after it, and an accepted BUILD counts as a flit that
+leaves at the first edge at which it could have.
 
 Instance records
 ----------------
@@ -171,7 +181,8 @@ Instance records
 Each read request asks for 128 bytes at ``instance base + 128 * i`` for
 instance ``i`` of the build, and the L2 returns them in request order on
 ``rsp_data``. Only the low 608 bits are used.
-Request and write addresses are taken modulo 2^64.
+Request and write addresses are taken modulo 2^64. Neither base needs any
+alignment.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +348,9 @@ APB registers
 
 The APB completer follows AMBA APB with ``apb_ready`` and ``apb_slverr``.
 Addresses are byte addresses of 32-bit registers, and ``apb_addr[1:0]`` is
-ignored. ``apb_ready`` and ``apb_rdata`` are registered; a plain access
-completes in its first access cycle.
+ignored. ``apb_ready`` and ``apb_rdata`` are registered, and a plain access
+completes in its first access cycle. A plain access under way when the APB
+reset ends completes in the second ``pclk`` cycle after that.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +394,9 @@ completes in its first access cycle.
 
 STATUS is sent from the core by a handshake, so it shows the core's state of
 up to 10 ``pclk`` cycles earlier. During a core reset it keeps the last value
-sent before the reset.
+sent before the reset. After an APB reset it reads 0 until the first status
+transfer after the reset, within 7 ``pclk`` cycles of the release of
+``presetn``.
 
 A write to STATUS or ID, or any access to another address, completes with
 ``apb_slverr`` high and changes nothing; a read then returns 0.
@@ -393,13 +407,19 @@ Configuration transfer
 Writes to CTRL and the scene registers change only the working registers. A
 write to COMMIT copies them into the committed set in the ``pclk`` domain and
 sends that set to the core as a whole. ``apb_ready`` of the COMMIT write stays
-low until the core has taken the set. The committed set changes only on a
-COMMIT write or an APB reset, and never while a transfer is running.
+low until the core has taken the set. A COMMIT completes within 16 ``pclk``
+cycles of its setup cycle, or of the release of a reset pin if that is later.
+The committed set changes only on a COMMIT write or an APB reset, which
+returns it to the reset values, and never while a transfer is running.
 
 The core's copy is refreshed from the committed set after a COMMIT, after an
-APB reset ends, and after a core reset ends. While the core's copy is
-invalid, the block accepts no BUILD. A COMMIT written while the core is in
-reset completes after the core leaves reset and takes the set.
+APB reset ends, and after a core reset ends. The refresh after a reset
+reaches the core within 10 ``pclk`` cycles of the release of the last reset
+pin. While the core's copy is invalid, the block accepts no BUILD. A COMMIT
+written while the core is in reset completes after the core leaves reset and
+takes the set. A COMMIT whose set the core took before a core reset can
+complete during that reset, and the refresh after the reset takes the set
+again.
 
 Each accepted BUILD takes a snapshot of the cluster id and scene bounds of the
 core's copy. Later register writes, commits or an APB reset do not change a
@@ -428,10 +448,11 @@ outputs fall as the reset pin falls, not at the next edge.
        arrives after it.
    * - APB reset alone
      - The registers return to their reset values (the block is disabled)
-       and the core's copy is refreshed from them once the APB reset ends.
-       Until that refresh the core keeps its previous copy and can still
-       accept a BUILD. Running and waiting builds finish with their snapshots
-       and send their DONE flits.
+       and the core's copy is refreshed with these values once the APB reset
+       ends. A register written after the reset reaches the core only with a
+       COMMIT. Until that refresh the core keeps its previous copy and can
+       still accept a BUILD. Running and waiting builds finish with their
+       snapshots and send their DONE flits.
    * - both
      - The block returns to its reset state.
 
@@ -460,15 +481,15 @@ Order where requests meet
        filling, and the dispatcher stops issuing records when no result slot
        is free.
    * - BUILD while a build runs
-     - It waits in the queue and starts after the running build's DONE is
-       queued; a third passes on.
+     - It waits in the queue and starts after the running build's DONE
+       becomes ready, and a third passes on.
    * - APB write during a build
      - No effect on accepted builds; only a COMMIT changes the core's copy,
        and only later BUILDs use it.
    * - COMMIT during a transfer
      - Waits for the running transfer, then starts its own.
    * - DONE ready while the ring is busy
-     - Takes the first free slot. After 16 cycles of passing flits,
-       ``ring_in_ready`` is held low for one cycle, and the DONE takes the
-       slot that this leaves. If flits are waiting, the DONE goes ahead of
-       them after the 17th.
+     - It enters the centre buffer in the first cycle in which no passing
+       flit moves there. After 16 passing flits, ``ring_in_ready`` is held
+       low for one cycle, and after the 17th the DONE goes ahead of the flits
+       still waiting.

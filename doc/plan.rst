@@ -112,8 +112,9 @@ cycle in each, so it crosses in 3 cycles at full rate.
 
 The west buffer takes ``ring_in_*`` straight into its two entries, drives
 ``ring_in_ready`` from its own register, and keeps a BUILD match flag for its
-head entry, compared with the current cluster id in every cycle. It passes
-its head to the centre when the centre's registered ready is high.
+head entry, set in every cycle against the cluster id that the core's copy
+will hold in the cycle after the next, when the centre uses the flag. It
+passes its head to the centre when the centre's registered ready is high.
 
 The centre buffer loads either the west head or the DONE flit. The DONE flit
 takes a cycle in which the west buffer offers nothing. While it waits, the
@@ -123,10 +124,17 @@ applies when it passes a flit), which frees a slot in the usual case. After
 the 17th it lowers its ready to the west buffer until the DONE flit is in,
 because under back-pressure the west buffer stays full and the hold frees
 nothing. The centre keeps a match flag for its port entry, loaded from the
-west buffer's flag and compared again with the cluster id while the flit
-waits, and offers a matching flit to the command queue from these two
+west buffer's flag and compared again with the next cluster id while the
+flit waits, and offers a matching flit to the command queue from these two
 registers. A taken flit leaves the centre, and every other flit goes on to
 the east buffer.
+
+Each flag therefore holds the match against the copy of the cycle in which
+it is used, and the take joins it to the copy's valid, enable and scene
+bounds of that same cycle. For that, the copy stages a new cluster id two
+cycles before it takes the whole set, and gives the ring stage the id of
+the next cycle and of the cycle after it. A change of the copy costs the
+ring no cycle.
 
 The east buffer drives ``ring_out_*`` from its port register and takes
 ``ring_out_ready`` into its own registers and clock gate enables only, and it
@@ -301,6 +309,19 @@ held stable in the sending domain from request to acknowledge, so it needs no
 synchronizer of its own. The
 ``pclk`` side sends the committed set, which changes only on a COMMIT write or
 an APB reset, so a core reset alone can never make half-written bounds live.
+The committed set is loaded only while no transfer is open. After an APB
+reset it is loaded with the registers' reset values, unless a COMMIT is
+already waiting, so a write served between the release and the refresh is
+never committed without a COMMIT.
+
+Both handshakes hold under a reset of either side. The core copy drops its
+acknowledge at a core reset, and the ``pclk`` side leaves an APB reset only
+once that acknowledge is low. A status request is never withdrawn before it
+is acknowledged: a core reset lets an open status transfer finish and starts
+no new one until the reset ends, so the word is not reloaded in reset and
+STATUS keeps the last word sent. The ``pclk`` side is held acknowledging
+during an APB reset, so a request raised before it is withdrawn unread, and
+the first word taken after the release is loaded after it.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, both are 1 and both clock pins run at 100 MHz. Clock gates are the
@@ -1111,7 +1132,7 @@ RTL freeze
 The RTL was frozen at commit fd52247 ("Gate each edge's handshake outputs
 from its own reset synchronizer"). From there an RTL change needs a reason
 from a report, a review or a failing test, named in its commit and its run
-record. Four changes of the top have been made since, the first two in run
+record. Five changes of the top have been made since, the first two in run
 top-route-2 (``runs/top-route-2.rst``), and the tile's RTL is unchanged:
 
 .. list-table::
@@ -1148,6 +1169,16 @@ top-route-2 (``runs/top-route-2.rst``), and the tile's RTL is unchanged:
        select into the east buffer missed setup by 133 ps, with about 940 ps
        of data path alone, and the path from the west head's match through
        the take back to the west buffer's pop had +0.3 ps.
+   * - The ring stage's match flags are set against the cluster id that
+       the core copy will hold when each flag is used, which the copy
+       stages two cycles ahead. A refresh without a COMMIT sends the reset values. The
+       status handshake finishes a transfer open at a reset of either side.
+     - Testbench cases of the interface specification's rules failed
+       (``runs/config-crossing-1.rst``): a BUILD for another cluster was
+       accepted for two cycles after each change of the copy's id, a write
+       served just after an APB reset was committed without a COMMIT, and
+       STATUS read 0 during a core reset and a stale word after an APB
+       reset.
 
 The outline at the freeze, for ``TILE_COUNT`` = 12: 574.992 x 282.420 um,
 162,389 um2, 2.04:1 (see Regions). It holds twelve tiles of

@@ -17,7 +17,8 @@ module apb_regs (
   input  logic         rst_n,
   output logic         cfg_valid,
   output logic         cfg_enable,
-  output logic [7:0]   cfg_cluster,
+  output logic [7:0]   cfg_cluster_next,
+  output logic [7:0]   cfg_cluster_after_next,
   output logic [191:0] cfg_scene,
   input  logic         st_busy,
   input  logic         st_waiting
@@ -73,7 +74,10 @@ module apb_regs (
   // Core copy and handshake
   logic            acknowledge;
   logic            request_sync;
+  logic            arm;
+  logic            armed;
   logic            capture;
+  logic [7:0]      staged_cluster;
   logic            copy_valid;
   logic            copy_enable;
   logic [7:0]      copy_cluster;
@@ -244,10 +248,12 @@ module apb_regs (
     .gated_clk (commit_clk)
   );
 
+  // Send the reset values on a refresh without a COMMIT, since writes after an APB reset may already be in
   always_ff @(posedge commit_clk) begin
-    commit_enable  <= work_enable;
-    commit_cluster <= work_cluster;
-    commit_scene   <= {work_scene[5], work_scene[4], work_scene[3], work_scene[2], work_scene[1], work_scene[0]};
+    commit_enable  <= work_enable & commit_pending;
+    commit_cluster <= work_cluster & {8{commit_pending}};
+    commit_scene   <= {work_scene[5], work_scene[4], work_scene[3], work_scene[2], work_scene[1], work_scene[0]}
+                      & {192{commit_pending}};
   end
 
   // Synchronize the handshake into the pclk domain
@@ -270,10 +276,11 @@ module apb_regs (
   );
 
   // Capture status from the core
+  // Leave reset acknowledging, so that the core withdraws a request raised before the reset
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       status             <= 3'd0;
-      status_acknowledge <= 1'b0;
+      status_acknowledge <= 1'b1;
     end else if (status_request_sync && !status_acknowledge) begin
       status             <= status_hold;
       status_acknowledge <= 1'b1;
@@ -295,8 +302,26 @@ module apb_regs (
     .q   (status_acknowledge_sync)
   );
 
-  // Take the committed set into the core copy
-  assign capture = request_sync & ~acknowledge;
+  // Take the committed set two cycles after staging its id, so that the ring stage can match each flit
+  // against the id that the copy will hold when the flit is offered. An APB reset can withdraw the request
+  // in those cycles, but the pclk side loads the set again only after several pclk cycles.
+  assign arm = request_sync & ~acknowledge & ~armed & ~capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed   <= 1'b0;
+      capture <= 1'b0;
+    end else begin
+      armed   <= arm;
+      capture <= armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arm) begin
+      staged_cluster <= commit_cluster;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,7 +333,7 @@ module apb_regs (
       acknowledge  <= 1'b1;
       copy_valid   <= 1'b1;
       copy_enable  <= commit_enable;
-      copy_cluster <= commit_cluster;
+      copy_cluster <= staged_cluster;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
@@ -327,16 +352,20 @@ module apb_regs (
     copy_scene <= commit_scene;
   end
 
-  assign cfg_valid   = copy_valid;
-  assign cfg_enable  = copy_enable;
-  assign cfg_cluster = copy_cluster;
-  assign cfg_scene   = copy_scene;
+  assign cfg_valid        = copy_valid;
+  assign cfg_enable       = copy_enable;
+  assign cfg_cluster_next       = capture ? staged_cluster : copy_cluster;
+  assign cfg_cluster_after_next = capture | armed ? staged_cluster : copy_cluster;
+  assign cfg_scene        = copy_scene;
 
   // Send status to the pclk domain, holding it a cycle before the request rises
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_state   <= STATUS_LOW;
-      status_request <= 1'b0;
+      // Close a transfer that is open at the reset and start none until it ends, so the word stays put
+      status_state <= STATUS_HIGH;
+      if (status_acknowledge_sync) begin
+        status_request <= 1'b0;
+      end
     end else begin
       case (status_state)
         STATUS_LOW: begin
@@ -349,7 +378,7 @@ module apb_regs (
           status_state   <= STATUS_HIGH;
         end
         default: begin
-          if (status_acknowledge_sync) begin
+          if (!status_request || status_acknowledge_sync) begin
             status_request <= 1'b0;
             status_state   <= STATUS_LOW;
           end

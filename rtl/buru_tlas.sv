@@ -102,32 +102,34 @@ module buru_tlas #(
   // Configuration and status
   logic         cfg_valid;
   logic         cfg_enable;
-  logic [7:0]   cfg_cluster;
+  logic [7:0]   cfg_cluster_next;
+  logic [7:0]   cfg_cluster_after_next;
   logic [191:0] cfg_scene;
   logic         st_busy;
   logic         st_waiting;
 
   apb_regs u_apb_regs (
-    .pclk          (pclk),
-    .presetn       (apb_rst_n),
-    .presetn_async (apb_rst_n),
-    .scan_en       (scan_en),
-    .apb_sel       (apb_sel),
-    .apb_enable    (apb_enable),
-    .apb_write     (apb_write),
-    .apb_addr      (apb_addr),
-    .apb_wdata     (apb_wdata),
-    .apb_rdata     (apb_rdata),
-    .apb_ready     (apb_ready),
-    .apb_slverr    (apb_slverr),
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .cfg_valid     (cfg_valid),
-    .cfg_enable    (cfg_enable),
-    .cfg_cluster   (cfg_cluster),
-    .cfg_scene     (cfg_scene),
-    .st_busy       (st_busy),
-    .st_waiting    (st_waiting)
+    .pclk                   (pclk),
+    .presetn                (apb_rst_n),
+    .presetn_async          (apb_rst_n),
+    .scan_en                (scan_en),
+    .apb_sel                (apb_sel),
+    .apb_enable             (apb_enable),
+    .apb_write              (apb_write),
+    .apb_addr               (apb_addr),
+    .apb_wdata              (apb_wdata),
+    .apb_rdata              (apb_rdata),
+    .apb_ready              (apb_ready),
+    .apb_slverr             (apb_slverr),
+    .clk                    (clk),
+    .rst_n                  (core_rst_n),
+    .cfg_valid              (cfg_valid),
+    .cfg_enable             (cfg_enable),
+    .cfg_cluster_next       (cfg_cluster_next),
+    .cfg_cluster_after_next (cfg_cluster_after_next),
+    .cfg_scene              (cfg_scene),
+    .st_busy                (st_busy),
+    .st_waiting             (st_waiting)
   );
 
   // Ring stage
@@ -139,24 +141,25 @@ module buru_tlas #(
   logic [255:0] done_flit;
 
   ring_stage u_ring (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .rst_west_n     (core_rst_west_n),
-    .rst_east_n     (core_rst_east_n),
-    .scan_en        (scan_en),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_ready  (ring_in_ready),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_ready (ring_out_ready),
-    .ring_out_data  (ring_out_data),
-    .cmd_valid      (cmd_valid),
-    .cmd_flit       (cmd_flit),
-    .cmd_take       (cmd_take),
-    .cmd_cluster    (cfg_cluster),
-    .done_valid     (done_valid),
-    .done_ready     (done_ready),
-    .done_flit      (done_flit)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .rst_west_n         (core_rst_west_n),
+    .rst_east_n         (core_rst_east_n),
+    .scan_en            (scan_en),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_ready      (ring_in_ready),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_ready     (ring_out_ready),
+    .ring_out_data      (ring_out_data),
+    .cmd_valid          (cmd_valid),
+    .cmd_flit           (cmd_flit),
+    .cmd_take           (cmd_take),
+    .cluster_next       (cfg_cluster_next),
+    .cluster_after_next (cfg_cluster_after_next),
+    .done_valid         (done_valid),
+    .done_ready         (done_ready),
+    .done_flit          (done_flit)
   );
 
   // Build control

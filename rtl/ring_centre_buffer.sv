@@ -4,7 +4,7 @@ module ring_centre_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [7:0]   cluster,
+  input  logic [7:0]   cluster_next,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic         in_build,
@@ -95,9 +95,9 @@ module ring_centre_buffer (
     skid_data <= merged_data;
   end
 
-  // Match held BUILD flits against the current cluster id, as the west buffer does
-  assign main_match = main_data[7:0] == OPCODE_BUILD && main_data[15:8] == cluster;
-  assign skid_match = skid_data[7:0] == OPCODE_BUILD && skid_data[15:8] == cluster;
+  // Match held BUILD flits against the id that the core copy holds after this edge, as the west buffer does
+  assign main_match = main_data[7:0] == OPCODE_BUILD && main_data[15:8] == cluster_next;
+  assign skid_match = skid_data[7:0] == OPCODE_BUILD && skid_data[15:8] == cluster_next;
 
   always_ff @(posedge clk) begin
     if (main_free) begin

@@ -15,7 +15,8 @@ module ring_stage (
   output logic         cmd_valid,
   output logic [255:0] cmd_flit,
   input  logic         cmd_take,
-  input  logic [7:0]   cmd_cluster,
+  input  logic [7:0]   cluster_next,
+  input  logic [7:0]   cluster_after_next,
   input  logic         done_valid,
   output logic         done_ready,
   input  logic [255:0] done_flit
@@ -36,42 +37,42 @@ module ring_stage (
 
   // West skid buffer, placed at the west ring pins
   ring_west_buffer u_west (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rst_west_n    (rst_west_n),
-    .scan_en       (scan_en),
-    .ring_in_valid (ring_in_valid),
-    .ring_in_ready (ring_in_ready),
-    .ring_in_data  (ring_in_data),
-    .cluster       (cmd_cluster),
-    .out_ready     (centre_ready),
-    .hold          (centre_hold),
-    .head_valid    (head_valid),
-    .head_build    (head_build),
-    .head_data     (head_data)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .rst_west_n         (rst_west_n),
+    .scan_en            (scan_en),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_ready      (ring_in_ready),
+    .ring_in_data       (ring_in_data),
+    .cluster_after_next (cluster_after_next),
+    .out_ready          (centre_ready),
+    .hold               (centre_hold),
+    .head_valid         (head_valid),
+    .head_build         (head_build),
+    .head_data          (head_data)
   );
 
   // Centre skid buffer, placed by the command queue: BUILD offer and DONE merge
   ring_centre_buffer u_centre (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .cluster     (cmd_cluster),
-    .in_valid    (head_valid),
-    .in_ready    (centre_ready),
-    .in_build    (head_build),
-    .in_data     (head_data),
-    .hold        (centre_hold),
-    .done_valid  (done_valid),
-    .done_ready  (done_ready),
-    .done_flit   (done_flit),
-    .cmd_valid   (cmd_valid),
-    .cmd_flit    (cmd_flit),
-    .cmd_take    (cmd_take),
-    .out_valid   (east_valid),
-    .out_pending (east_pending),
-    .out_ready   (east_ready),
-    .out_data    (east_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .cluster_next (cluster_next),
+    .in_valid     (head_valid),
+    .in_ready     (centre_ready),
+    .in_build     (head_build),
+    .in_data      (head_data),
+    .hold         (centre_hold),
+    .done_valid   (done_valid),
+    .done_ready   (done_ready),
+    .done_flit    (done_flit),
+    .cmd_valid    (cmd_valid),
+    .cmd_flit     (cmd_flit),
+    .cmd_take     (cmd_take),
+    .out_valid    (east_valid),
+    .out_pending  (east_pending),
+    .out_ready    (east_ready),
+    .out_data     (east_data)
   );
 
   // East skid buffer, placed at the east ring pins

@@ -8,7 +8,7 @@ module ring_west_buffer (
   input  logic         ring_in_valid,
   output logic         ring_in_ready,
   input  logic [255:0] ring_in_data,
-  input  logic [7:0]   cluster,
+  input  logic [7:0]   cluster_after_next,
   input  logic         out_ready,
   input  logic         hold,
   output logic         head_valid,
@@ -42,10 +42,10 @@ module ring_west_buffer (
   assign load[0] = push & ~write_entry;
   assign load[1] = push & write_entry;
 
-  // Match BUILD flits for this cluster, refreshing every flag against the same cluster id each cycle
-  assign in_build      = ring_in_data[7:0] == OPCODE_BUILD && ring_in_data[15:8] == cluster;
-  assign held_build[0] = entry_data[0][7:0] == OPCODE_BUILD && entry_data[0][15:8] == cluster;
-  assign held_build[1] = entry_data[1][7:0] == OPCODE_BUILD && entry_data[1][15:8] == cluster;
+  // Match BUILD flits against the id of the core copy in the cycle after the head's, when the centre uses the flag
+  assign in_build      = ring_in_data[7:0] == OPCODE_BUILD && ring_in_data[15:8] == cluster_after_next;
+  assign held_build[0] = entry_data[0][7:0] == OPCODE_BUILD && entry_data[0][15:8] == cluster_after_next;
+  assign held_build[1] = entry_data[1][7:0] == OPCODE_BUILD && entry_data[1][15:8] == cluster_after_next;
 
   // Count entries after this cycle
   always_comb begin

@@ -977,6 +977,50 @@ without fill, taps or macros.
      -
      -
      - top-handoff-2
+   * - config-crossing-1
+     - top
+     - the commit that adds its record
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - config-crossing-1
+   * - top-place-19
+     - top
+     - the commit that adds its record
+     - placement
+     - -13.3
+     - -13.3
+     -
+     -
+     -
+     - 4,622.7 (synthesis)
+     - top-route-7
+   * - top-cts-13
+     - top
+     - the commit that adds its record, on top-place-19
+     - clock tree
+     - +1.3
+     - 0
+     - +0.4
+     -
+     -
+     -
+     - top-route-7
+   * - top-grt-11
+     - top
+     - the commit that adds its record, on top-cts-13
+     - global route
+     - +9.1
+     - 0
+     - +2.9 (SS -11.9)
+     - 7
+     -
+     -
+     - top-route-7
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

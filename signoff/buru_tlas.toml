@@ -78,14 +78,14 @@ reason = "four-phase handshake levels of the configuration and status transfers,
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.commit_scene", "u_apb_regs.commit_enable", "u_apb_regs.commit_cluster"]
-to = ["u_apb_regs.cfg_scene", "u_apb_regs.cfg_enable", "u_apb_regs.cfg_cluster"]
-reason = "committed set, loaded only while no transfer is open and a cycle before request rises, and taken by the core copy on the synchronized request"
+to = ["u_apb_regs.cfg_scene", "u_apb_regs.cfg_enable", "u_apb_regs.staged_cluster"]
+reason = "committed set, loaded only while no transfer is open and a cycle before request rises, and taken on the synchronized request (the cluster id a cycle before the rest of the core copy)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.status_hold"]
 to = ["u_apb_regs.status"]
-reason = "status, held a cycle before status_request rises and until it falls, taken on the synchronized request"
+reason = "status, held a cycle before status_request rises and until it falls, taken on the synchronized request; the request falls only after the acknowledge under a reset of either side, and the word is not reloaded during a core reset"
 
 [[mode]]
 name = "func"

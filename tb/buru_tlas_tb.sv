@@ -25,6 +25,8 @@ module buru_tlas_tb;
   localparam int RING_LATENCY_BOUND = 3;
   localparam int LOST_FLIT_BOUND = 6;
   localparam int DONE_SLOT_BOUND = 17;
+  localparam int STATUS_RESET_PCLK_BOUND = 7;
+  localparam int REFRESH_PCLK_BOUND = 10;
 
   // Bench limits
   // The DONE flit's wait counts from its last bin record. It may become ready one edge after that
@@ -42,6 +44,7 @@ module buru_tlas_tb;
   localparam int KIND_PASS = 0;
   localparam int KIND_ACCEPT = 1;
   localparam int KIND_EITHER = 2;
+  localparam int KIND_JUDGED = 3;
 
   // Build states
   localparam int STATE_CREATED = 0;
@@ -66,6 +69,7 @@ module buru_tlas_tb;
   localparam logic [31:0] F_THREE = 32'h4040_0000;
   localparam logic [31:0] F_FIVE = 32'h40A0_0000;
   localparam logic [31:0] F_TEN = 32'h4120_0000;
+  localparam logic [31:0] F_128 = 32'h4300_0000;
   localparam logic [31:0] F_100 = 32'h42C8_0000;
   localparam logic [31:0] F_200 = 32'h4348_0000;
   localparam logic [31:0] F_256 = 32'h4380_0000;
@@ -230,6 +234,12 @@ module buru_tlas_tb;
     end
   endfunction
 
+  // Report past the error limit
+  function automatic void fail_check(input string message);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
   task automatic stop_failed(input string reason);
     $display("summary: %0d errors", error_count);
     $display("BENCH FAIL: %s", reason);
@@ -294,6 +304,8 @@ module buru_tlas_tb;
     longint last_leaf_cycle;
     longint written_cycle;
     longint done_cycle;
+    string pass_reason;
+    int wrong_records;
   } build_t;
 
   build_t builds[$];
@@ -502,6 +514,8 @@ module buru_tlas_tb;
     entry.last_leaf_cycle = 0;
     entry.written_cycle = 0;
     entry.done_cycle = 0;
+    entry.pass_reason = "";
+    entry.wrong_records = 0;
     index_base = index_sequential ? 24'd1000 : 24'(random_below(24'h80_0000));
     for (int position = 0; position < count; position++) begin
       index = index_sequential ? index_base + 24'(position) : random_index();
@@ -657,6 +671,163 @@ module buru_tlas_tb;
     return total;
   endfunction
 
+  // Configuration copy as the ports show it
+
+  localparam longint OPEN_END = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    logic [31:0] old_ctrl;
+    logic [31:0] new_ctrl;
+    longint setup_cycle;
+    longint ready_cycle;
+    longint old_latest;
+    longint new_earliest;
+  } copy_change_t;
+
+  copy_change_t copy_changes[$];
+  logic [31:0] copy_base_ctrl = '0;
+  int judged_taken[$];
+  longint judged_moment[int];
+  int judged_builds = 0;
+  int judged_passed = 0;
+  int judged_placing = 0;
+
+  // Find the copy of the cycle after an edge, which is the old or the new set while a COMMIT runs
+  function automatic int copy_at(input longint moment, output logic [31:0] old_ctrl, output logic [31:0] new_ctrl);
+    old_ctrl = copy_base_ctrl;
+    new_ctrl = copy_base_ctrl;
+    foreach (copy_changes[change]) begin
+      if (moment < copy_changes[change].setup_cycle) begin
+        return -1;
+      end
+      if (moment < copy_changes[change].ready_cycle) begin
+        new_ctrl = copy_changes[change].new_ctrl;
+        return change;
+      end
+      old_ctrl = copy_changes[change].new_ctrl;
+      new_ctrl = old_ctrl;
+    end
+    return -1;
+  endfunction
+
+  // Count the builds queued in the cycle after an edge, at least and at most
+  function automatic void queue_at(input longint moment, output int least, output int most);
+    int build;
+    int previous;
+    longint leave_early;
+    longint leave_late;
+    least = 0;
+    most = 0;
+    foreach (judged_taken[item]) begin
+      build = judged_taken[item];
+      leave_early = OPEN_END;
+      leave_late = OPEN_END;
+
+      // Leave as the DONE becomes ready, an edge after the last bin record or after the previous DONE is taken
+      if (builds[build].state == STATE_WRITTEN || builds[build].state == STATE_DONE) begin
+        leave_early = builds[build].written_cycle + 1;
+        leave_late = leave_early;
+        if (item > 0) begin
+          previous = judged_taken[item - 1];
+          if (builds[previous].state != STATE_DONE) begin
+            leave_late = OPEN_END;
+          end else if (builds[previous].done_cycle - 1 > leave_late) begin
+            leave_late = builds[previous].done_cycle - 1;
+          end
+        end
+      end
+      if (judged_moment[build] < moment && moment < leave_early) begin
+        least++;
+      end
+      if (judged_moment[build] < moment && moment < leave_late) begin
+        most++;
+      end
+    end
+  endfunction
+
+  // Take a BUILD for the copy's id while the copy is enabled and the queue has room
+  function automatic bit copy_takes(input logic [255:0] data, input logic [31:0] ctrl, input int queued);
+    return data[7:0] == OP_BUILD && data[15:8] == ctrl[15:8] && ctrl[0] && queued < 2;
+  endfunction
+
+  // Name one copy, or both while a COMMIT runs
+  function automatic string copy_text(input logic [31:0] old_ctrl, input logic [31:0] new_ctrl);
+    if (old_ctrl == new_ctrl) begin
+      return $sformatf("cluster %h, enable %0d", old_ctrl[15:8], old_ctrl[0]);
+    end
+    return $sformatf("cluster %h, enable %0d or cluster %h, enable %0d", old_ctrl[15:8], old_ctrl[0], new_ctrl[15:8],
+                     new_ctrl[0]);
+  endfunction
+
+  // Tell whether some copy and queue that the ports allow take the BUILD
+  function automatic bit judged_may_take(input flit_t item);
+    logic [31:0] old_ctrl;
+    logic [31:0] new_ctrl;
+    int least;
+    int most;
+    void'(copy_at(item.in_cycle + 1, old_ctrl, new_ctrl));
+    queue_at(item.in_cycle + 1, least, most);
+    return copy_takes(item.data, old_ctrl, least) || copy_takes(item.data, new_ctrl, least);
+  endfunction
+
+  // Judge a BUILD against the copy and queue of the cycle after the edge that follows its entry. With
+  // ring_out_ready high every flit spends exactly that cycle at the head of the centre buffer.
+  function automatic void judge_build(input flit_t item, input bit taken);
+    longint moment;
+    int change;
+    logic [31:0] old_ctrl;
+    logic [31:0] new_ctrl;
+    int least;
+    int most;
+    bit old_takes;
+    bit new_takes;
+    moment = item.in_cycle + 1;
+    change = copy_at(moment, old_ctrl, new_ctrl);
+    queue_at(moment, least, most);
+    judged_builds++;
+
+    // Check the outcome against every copy and queue that the ports allow
+    if (taken && !copy_takes(item.data, old_ctrl, least) && !copy_takes(item.data, new_ctrl, least)) begin
+      fail($sformatf("BUILD tag %h for cluster %h entered at cycle %0d was taken; the copy (%s) with %0d builds queued passes it on",
+                     builds[item.build].tag, item.data[15:8], item.in_cycle, copy_text(old_ctrl, new_ctrl), least));
+    end
+    if (!taken && copy_takes(item.data, old_ctrl, most) && copy_takes(item.data, new_ctrl, most)) begin
+      fail($sformatf("BUILD tag %h for cluster %h entered at cycle %0d passed on; the copy (%s) with %0d builds queued takes it",
+                     builds[item.build].tag, item.data[15:8], item.in_cycle, copy_text(old_ctrl, new_ctrl), most));
+    end
+
+    // Place the change after every BUILD judged by the old copy and by the first judged by the new one
+    if (change >= 0 && least == most) begin
+      old_takes = copy_takes(item.data, old_ctrl, least);
+      new_takes = copy_takes(item.data, new_ctrl, least);
+      if (old_takes != new_takes) begin
+        judged_placing++;
+        if (taken == new_takes && moment < copy_changes[change].new_earliest) begin
+          copy_changes[change].new_earliest = moment;
+        end
+        if (taken == old_takes && moment > copy_changes[change].old_latest) begin
+          copy_changes[change].old_latest = moment;
+        end
+        if (copy_changes[change].old_latest >= copy_changes[change].new_earliest) begin
+          fail($sformatf("BUILD tag %h for cluster %h entered at cycle %0d was %s; the copy judged as %s at cycle %0d and as %s at cycle %0d, but a COMMIT changes it once",
+                         builds[item.build].tag, item.data[15:8], item.in_cycle, taken ? "taken" : "passed on",
+                         copy_text(new_ctrl, new_ctrl), copy_changes[change].new_earliest, copy_text(old_ctrl, old_ctrl),
+                         copy_changes[change].old_latest));
+        end
+      end
+    end
+
+    // Follow the outcome
+    if (taken) begin
+      judged_moment[item.build] = moment;
+      judged_taken.push_back(item.build);
+      accept_build(item.build);
+    end else begin
+      builds[item.build].state = STATE_PASSED;
+      judged_passed++;
+    end
+  endfunction
+
   // An optional BUILD turned out to be taken
   function automatic void resolve_either_accepted(input int item);
     int build;
@@ -664,6 +835,60 @@ module buru_tlas_tb;
     ring_expect.delete(item);
     $display("cycle %0d: optional build tag %h was taken", cycle, builds[build].tag);
     accept_build(build);
+  endfunction
+
+  // Follow a wrongly taken BUILD, so that the run goes on
+  function automatic void resolve_passing_taken(input int item);
+    int build;
+    build = ring_expect[item].build;
+    ring_expect.delete(item);
+    fail($sformatf("BUILD tag %h for cluster %h was taken; it must pass on unchanged (%s)", builds[build].tag,
+                   builds[build].cluster, builds[build].pass_reason));
+    accept_build(build);
+  endfunction
+
+  function automatic void resolve_taken(input int item);
+    flit_t judged;
+    if (ring_expect[item].kind == KIND_JUDGED) begin
+      judged = ring_expect[item];
+      ring_expect.delete(item);
+      judge_build(judged, 1'b1);
+    end else if (ring_expect[item].kind == KIND_EITHER) begin
+      resolve_either_accepted(item);
+    end else begin
+      resolve_passing_taken(item);
+    end
+  endfunction
+
+  // BUILDs that the block must take, by build
+  logic [255:0] accept_flits[int];
+  string accept_note[int];
+
+  // Follow a BUILD that passed on though the block had to take it
+  function automatic void withdraw_accepted(input int build);
+    int slot;
+    fail($sformatf("BUILD tag %h for cluster %h passed on; the copy was enabled for it and the queue had room%s",
+                   builds[build].tag, builds[build].cluster,
+                   accept_note.exists(build) ? {" (", accept_note[build], ")"} : ""));
+    accept_flits.delete(build);
+
+    // Find it among the builds still to write
+    for (slot = write_slot; slot < accepted.size(); slot++) begin
+      if (accepted[slot] == build) begin
+        break;
+      end
+    end
+
+    // Drop it while no read or write has been matched to it, so that the run goes on
+    if (slot >= accepted.size() || (slot == write_slot && write_position > 0) ||
+        (slot == request_slot && request_position > 0) || (slot < request_slot && builds[build].count > 0)) begin
+      return;
+    end
+    accepted.delete(slot);
+    if (request_slot > slot) begin
+      request_slot--;
+    end
+    builds[build].state = STATE_PASSED;
   endfunction
 
   function automatic void on_ring_in(input logic [255:0] data);
@@ -682,6 +907,7 @@ module buru_tlas_tb;
       fail("bench ring driver presented a different flit");
     end
     if (item.kind == KIND_ACCEPT) begin
+      accept_flits[item.build] = data;
       accept_build(item.build);
     end else begin
       ring_expect.push_back(item);
@@ -711,6 +937,7 @@ module buru_tlas_tb;
     end
     builds[build].state = STATE_DONE;
     builds[build].done_cycle = cycle;
+    accept_flits.delete(build);
     done_slot++;
     checked_done++;
     $display("cycle %0d: DONE of build tag %h, %0d leaves, %0d cycles after its last bin record", cycle,
@@ -720,10 +947,19 @@ module buru_tlas_tb;
   function automatic void on_ring_out(input logic [255:0] data);
     flit_t item;
     int latency;
-    // A later flit overtaking an optional BUILD shows that the BUILD was taken
-    if (ring_expect.size() > 1 && ring_expect[0].kind == KIND_EITHER && data != ring_expect[0].data &&
-        data == ring_expect[1].data) begin
-      resolve_either_accepted(0);
+    // Resolve overtaken BUILDs as taken
+    for (int later = 1; later < ring_expect.size(); later++) begin
+      if (data == ring_expect[later].data) begin
+        bit only_builds;
+        only_builds = 1'b1;
+        for (int ahead = 0; ahead < later; ahead++) begin
+          only_builds &= ring_expect[ahead].build >= 0;
+        end
+        if (only_builds) begin
+          repeat (later) resolve_taken(0);
+        end
+        break;
+      end
     end
     if (ring_expect.size() > 0 && data == ring_expect[0].data) begin
       item = ring_expect.pop_front();
@@ -744,9 +980,21 @@ module buru_tlas_tb;
         builds[item.build].state = STATE_PASSED;
         checked_passed_builds++;
       end
+      if (item.kind == KIND_JUDGED) begin
+        judge_build(item, 1'b0);
+      end
       checked_flits++;
       return;
     end
+
+    // Catch a BUILD that the block had to take
+    foreach (accept_flits[build]) begin
+      if (accept_flits[build] == data) begin
+        withdraw_accepted(build);
+        return;
+      end
+    end
+
     // Our DONE flit
     if (data[7:0] == OP_DONE && done_slot < accepted.size() && builds[accepted[done_slot]].state == STATE_WRITTEN &&
         data[15:8] == builds[accepted[done_slot]].cluster) begin
@@ -790,11 +1038,11 @@ module buru_tlas_tb;
   bit l2_running = 1'b0;
   bit rsp_taken = 1'b0;
 
-  // An optional BUILD whose records are read was taken
+  // Resolve a BUILD as taken by its reads
   function automatic void resolve_either_by_request(input logic [63:0] address);
     foreach (ring_expect[item]) begin
-      if (ring_expect[item].kind == KIND_EITHER && builds[ring_expect[item].build].instance_base == address) begin
-        resolve_either_accepted(item);
+      if (ring_expect[item].build >= 0 && builds[ring_expect[item].build].instance_base == address) begin
+        resolve_taken(item);
         return;
       end
     end
@@ -935,6 +1183,7 @@ module buru_tlas_tb;
       expected = leaf_store[builds[build].record_offset + write_position];
       if (data != expected) begin
         report_leaf(build, write_position, data);
+        builds[build].wrong_records++;
       end
       if (write_position == 0) begin
         builds[build].first_leaf_cycle = cycle;
@@ -950,6 +1199,7 @@ module buru_tlas_tb;
       expected = bin_store[builds[build].bin_offset + k];
       if (data != expected) begin
         fail($sformatf("bin table record %0d of build tag %h is %h, expected %h", k, builds[build].tag, data, expected));
+        builds[build].wrong_records++;
       end
       checked_bin_records++;
     end
@@ -1028,6 +1278,8 @@ module buru_tlas_tb;
         cycle - ring_expect[0].in_cycle > longint'(RING_LATENCY_BOUND) && !ring_expect[0].flagged) begin
       if (ring_expect[0].kind == KIND_EITHER) begin
         resolve_either_accepted(0);
+      end else if (ring_expect[0].kind == KIND_JUDGED && judged_may_take(ring_expect[0])) begin
+        resolve_taken(0);
       end else begin
         ring_expect[0].flagged = 1'b1;
         fail($sformatf("flit %h not out %0d cycles after it entered, with ring_out_ready high", ring_expect[0].data,
@@ -1456,14 +1708,64 @@ module buru_tlas_tb;
   endtask
 
   // Send a BUILD for this cluster that must pass on unchanged
+  int passing_builds[$];
+
   task automatic send_passing_build(input int count, input logic [7:0] target, input string why);
     int build;
     new_build(count, GEN_NORMAL, target, copy_scene, build);
     builds[build].state = STATE_CREATED;
+    builds[build].pass_reason = why;
     send_flit(build_flit(build, target), KIND_PASS, build);
+    passing_builds.push_back(build);
     $display("cycle %0d: BUILD tag %h for cluster %0d sent, expected to pass on (%s)", cycle, builds[build].tag, target,
              why);
   endtask
+
+  // Make BUILDs that must pass on, to be sent back to back
+  int prepared_builds[$];
+
+  task automatic prepare_passing_builds(input int flits, input logic [7:0] target, input string why);
+    int build;
+    for (int flit = 0; flit < flits; flit++) begin
+      new_build(2, GEN_NORMAL, target, copy_scene, build);
+      builds[build].pass_reason = why;
+      prepared_builds.push_back(build);
+
+      // Give the simulator a clock edge now and then, as each build is made in zero time
+      if (flit % 32 == 31) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Send the prepared BUILDs back to back
+  function automatic void send_prepared_builds();
+    foreach (prepared_builds[item]) begin
+      send_flit(build_flit(prepared_builds[item], builds[prepared_builds[item]].cluster), KIND_PASS,
+                prepared_builds[item]);
+      passing_builds.push_back(prepared_builds[item]);
+    end
+    $display("cycle %0d: %0d BUILDs for cluster %h queued back to back, expected to pass on (%s)", cycle,
+             prepared_builds.size(), builds[prepared_builds[0]].cluster, builds[prepared_builds[0]].pass_reason);
+    prepared_builds.delete();
+  endfunction
+
+  // Count passed BUILDs
+  function automatic void check_passing_builds(input string what);
+    int passed;
+    passed = 0;
+    foreach (passing_builds[item]) begin
+      if (builds[passing_builds[item]].state == STATE_PASSED) begin
+        passed++;
+      end
+    end
+    $display("cycle %0d: %0d of %0d BUILDs passed on %s", cycle, passed, passing_builds.size(), what);
+    if (passed != passing_builds.size()) begin
+      fail_check($sformatf("%0d of %0d BUILDs that must pass on were taken %s", passing_builds.size() - passed,
+                           passing_builds.size(), what));
+    end
+    passing_builds.delete();
+  endfunction
 
   // Commit a scene once the queue has space, then send a build that uses it
   task automatic run_build(input int count, input int generator, input logic [191:0] scene, output int build);
@@ -2086,6 +2388,195 @@ module buru_tlas_tb;
     wait_idle(2000, "arith ring");
   endtask
 
+  // Saturated traffic while COMMITs change the copy
+
+  // Keep every id below 16, which foreign flits never carry
+  localparam logic [7:0] OTHER_CLUSTER = 8'd12;
+  localparam int QUEUE_DRAIN_LIMIT = 2000;
+
+  bit copy_traffic_on = 1'b0;
+  bit copy_commit_open = 1'b0;
+  int copy_traffic_slot = 0;
+  logic [7:0] copy_old_cluster = '0;
+  logic [7:0] copy_new_cluster = '0;
+
+  // Mix BUILDs for the old, the new and another id into foreign flits, crowding them while a COMMIT runs
+  task automatic send_copy_traffic();
+    int build;
+    int pick;
+    logic [7:0] target;
+    copy_traffic_slot++;
+    pick = random_below(100);
+
+    // Give every other slot of a COMMIT to the old id, so that each two neighbouring slots carry one
+    if (copy_commit_open && copy_traffic_slot % 2 == 0) begin
+      target = copy_old_cluster;
+    end else if (pick < (copy_commit_open ? 25 : 8)) begin
+      target = copy_old_cluster;
+    end else if (pick < (copy_commit_open ? 60 : 16)) begin
+      target = copy_new_cluster;
+    end else if (pick < (copy_commit_open ? 70 : 19)) begin
+      target = OTHER_CLUSTER;
+    end else begin
+      send_flit(foreign_flit(), KIND_PASS, -1);
+      return;
+    end
+    new_build(0, GEN_NORMAL, target, copy_scene, build);
+    send_flit(build_flit(build, target), KIND_JUDGED, build);
+  endtask
+
+  // Keep a flit ready for every cycle
+  always @(posedge clk) begin
+    if (copy_traffic_on) begin
+      while (ring_tx.size() < 3) begin
+        send_copy_traffic();
+      end
+    end
+  end
+
+  // Commit an enable and id under the traffic, noting the cycles in which the COMMIT runs
+  task automatic commit_under_traffic(input bit enable, input logic [7:0] cluster);
+    copy_change_t change;
+    int waited;
+
+    // Empty the queue before enabling, so that a BUILD for the old id finds room
+    waited = 0;
+    while (enable && !copy_ctrl[0] && done_slot < accepted.size()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > QUEUE_DRAIN_LIMIT) begin
+        stop_failed("builds did not finish before an enabling COMMIT");
+      end
+    end
+
+    // Write the new set
+    copy_old_cluster = copy_ctrl[15:8];
+    copy_new_cluster = cluster;
+    apb_write_check(ADDR_CTRL, {16'(random32()), cluster, 7'(random32()), enable}, 1'b0, "CTRL");
+    change.old_ctrl = copy_ctrl;
+    change.new_ctrl = working_ctrl;
+    change.setup_cycle = OPEN_END;
+    change.ready_cycle = OPEN_END;
+    change.old_latest = -1;
+    change.new_earliest = OPEN_END;
+
+    // Open the change at the setup cycle and close it once apb_ready shows that the core has the set
+    copy_commit_open = 1'b1;
+    fork
+      apb_commit();
+      begin
+        wait (apb_sel);
+        change.setup_cycle = cycle;
+        copy_changes.push_back(change);
+      end
+    join
+    copy_changes[copy_changes.size() - 1].ready_cycle = cycle;
+    copy_commit_open = 1'b0;
+    $display("cycle %0d: COMMIT of cluster %h, enable %0d under saturated traffic, set up at cycle %0d", cycle, cluster,
+             enable, copy_changes[copy_changes.size() - 1].setup_cycle);
+    wait_cycles(random_range(30, 60));
+  endtask
+
+  // Change the copy several times under saturated traffic, judging every BUILD against the copy of its cycle
+  task automatic check_copy_changes();
+    logic [8:0] settings [7];
+    longint first_edge;
+    longint last_edge;
+    settings = '{{1'b1, 8'd6}, {1'b0, 8'd9}, {1'b1, 8'd10}, {1'b0, 8'd10}, {1'b1, 8'd10}, {1'b0, 8'd3}, {1'b1, 8'd5}};
+    $display("cycle %0d: ring phase saturated while COMMITs change the copy's enable and cluster id", cycle);
+    ring_ready_pattern = random_pattern(100);
+    wr_ready_pattern = random_pattern(100);
+    wait_idle(2000, "ring before the copy changes");
+
+    // Start from an empty queue and the copy that the model holds
+    copy_base_ctrl = copy_ctrl;
+    copy_changes.delete();
+    judged_taken.delete();
+    copy_old_cluster = copy_ctrl[15:8];
+    copy_new_cluster = settings[0][7:0];
+    start_latency_phase(1'b1);
+    copy_traffic_on = 1'b1;
+    wait_cycles(40);
+    foreach (settings[step]) begin
+      commit_under_traffic(settings[step][8], settings[step][7:0]);
+    end
+    copy_traffic_on = 1'b0;
+    wait_idle(3000, "ring after the copy changes");
+    stop_latency_phase();
+
+    // Print where each change fell
+    foreach (copy_changes[change]) begin
+      first_edge = copy_changes[change].setup_cycle;
+      if (copy_changes[change].old_latest + 1 > first_edge) begin
+        first_edge = copy_changes[change].old_latest + 1;
+      end
+      last_edge = copy_changes[change].ready_cycle;
+      if (copy_changes[change].new_earliest < last_edge) begin
+        last_edge = copy_changes[change].new_earliest;
+      end
+      $display("ring: copy of %s took its set at an edge from %0d to %0d (COMMIT from cycle %0d to %0d)",
+               copy_text(copy_changes[change].new_ctrl, copy_changes[change].new_ctrl), first_edge, last_edge,
+               copy_changes[change].setup_cycle, copy_changes[change].ready_cycle);
+    end
+    $display("ring: %0d BUILDs judged against the copy of their cycle, %0d taken, %0d passed on, %0d of them placing a change",
+             judged_builds, judged_taken.size(), judged_passed, judged_placing);
+    if (judged_taken.size() < 4 || judged_passed < 50 || judged_placing == 0) begin
+      fail_check("the copy changes judged too few BUILDs");
+    end
+  endtask
+
+  // BUILDs for this cluster that wait behind flits held by a stalled east neighbour
+
+  // Each round offers the stage's six flits and three more, an odd count, so
+  // that the west buffer's write entry alternates from one round to the next
+  localparam int WAITING_ROUND_FLITS = LOST_FLIT_BOUND + 3;
+
+  task automatic check_waiting_builds();
+    int first;
+    int second;
+    int third;
+    int stall;
+    int offered;
+    int taken;
+    $display("cycle %0d: ring phase with BUILDs for this cluster waiting behind stalled flits", cycle);
+    ring_ready_pattern = random_pattern(100);
+    wr_ready_pattern = random_pattern(100);
+    ring_inject_percent = 100;
+    wait_idle(2000, "ring before the waiting BUILDs");
+    offered = 0;
+    taken = 0;
+
+    // Move the BUILD pair one place back each round, through every buffer position to the input pin
+    for (int ahead = 0; ahead <= LOST_FLIT_BOUND; ahead++) begin
+      // Make two BUILDs that find room and a third that finds the queue full
+      new_build(random_range(0, 2), GEN_NORMAL, copy_ctrl[15:8], copy_scene, first);
+      new_build(random_range(0, 2), GEN_NORMAL, copy_ctrl[15:8], copy_scene, second);
+      new_build(1, GEN_NORMAL, copy_ctrl[15:8], copy_scene, third);
+      builds[third].pass_reason = "queue full behind two waiting BUILDs";
+      stall = random_range(10, 16);
+      accept_note[first] = $sformatf("%0d flits ahead, ring_out_ready low %0d cycles", ahead, stall);
+      accept_note[second] = $sformatf("%0d flits ahead, ring_out_ready low %0d cycles", ahead + 1, stall);
+
+      // Queue the round while the east neighbour stalls
+      ring_ready_pattern = random_pattern(0);
+      send_foreign(ahead);
+      send_flit(build_flit(first, copy_ctrl[15:8]), KIND_ACCEPT, first);
+      send_flit(build_flit(second, copy_ctrl[15:8]), KIND_ACCEPT, second);
+      send_flit(build_flit(third, copy_ctrl[15:8]), KIND_PASS, third);
+      send_foreign(WAITING_ROUND_FLITS - ahead - 3);
+      wait_cycles(stall);
+
+      // Release the stall and let both builds finish
+      ring_ready_pattern = random_pattern(100);
+      wait_idle(3000, "BUILDs waiting behind stalled flits");
+      offered += 2;
+      taken += int'(builds[first].state == STATE_DONE) + int'(builds[second].state == STATE_DONE);
+      $display("cycle %0d: BUILDs with %0d and %0d flits ahead after %0d stalled cycles, %0d taken", cycle, ahead,
+               ahead + 1, stall, int'(builds[first].state == STATE_DONE) + int'(builds[second].state == STATE_DONE));
+    end
+    $display("ring: %0d of %0d BUILDs that waited behind stalled flits were taken", taken, offered);
+  endtask
+
   task automatic test_ring();
     int first;
     int second;
@@ -2219,8 +2710,96 @@ module buru_tlas_tb;
     end
     ring_ready_pattern = random_pattern(100);
     wait_idle(2000, "DONE flits behind a full ring stage");
+
+    // Offer BUILDs that wait in every buffer position
+    check_waiting_builds();
+
+    // Change the configuration copy under saturated traffic
+    check_copy_changes();
     $display("ring: longest west-to-east latency %0d cycles, longest DONE wait %0d cycles, %0d saturated stalls",
              max_ring_latency, max_done_latency, saturated_low_cycles);
+  endtask
+
+  // Enable a new id under BUILDs for the old
+  task automatic check_commit_enables_cluster();
+    $display("cycle %0d: COMMIT that enables cluster e0 while BUILDs for the disabled cluster d0 arrive", cycle);
+    configure(1'b0, 8'hD0, scene_of(fp_negate(F_100), F_100));
+    apb_write_check(ADDR_CTRL, {16'd0, 8'hE0, 8'h01}, 1'b0, "CTRL");
+    write_scene(scene_of(fp_negate(F_200), F_300));
+    passing_builds.delete();
+
+    // Cover the whole COMMIT
+    prepare_passing_builds(100, 8'hD0, "cluster d0 is disabled, then replaced by cluster e0");
+    send_prepared_builds();
+    apb_commit();
+    $display("cycle %0d: COMMIT of cluster e0 done with %0d BUILDs for d0 still to enter", cycle, ring_tx.size());
+    wait_ring_drained(2000);
+    check_passing_builds("across the COMMIT that replaced cluster d0 with e0");
+    wait_idle(5000, "BUILDs across the COMMIT");
+  endtask
+
+  // Meet each change of id with one BUILD for the old id, which must pass on or use the old bounds
+  task automatic check_commit_around_build();
+    logic [7:0] old_cluster;
+    logic [191:0] old_scene;
+    int build;
+    int taken_builds[$];
+    int taken_offsets[$];
+    $display("cycle %0d: COMMITs that change the cluster id, each met by one BUILD for the old id", cycle);
+    configure(1'b1, 8'hAA, scene_of(FP_POS_ZERO, F_256));
+
+    // Move the BUILD earlier until two are taken
+    for (int offset = 20; offset >= 4 && taken_builds.size() < 2; offset--) begin
+      wait_queue_space(5000);
+      old_cluster = copy_ctrl[15:8];
+      old_scene = copy_scene;
+      for (int point = 0; point < 4; point++) begin
+        point_codes.push_back(24'(random32()));
+      end
+      new_build(4, GEN_POINT, old_cluster, old_scene, build);
+
+      // Swap id and x minimum
+      apb_write_check(ADDR_CTRL, {16'd0, old_cluster ^ 8'h01, 8'h01}, 1'b0, "CTRL");
+      apb_write_check(ADDR_SCENE, (old_scene[31:0] == FP_POS_ZERO) ? fp_negate(F_256) : FP_POS_ZERO, 1'b0,
+                      "SCENE_MIN_X");
+
+      // Offer the BUILD after the setup edge
+      fork
+        apb_commit();
+        begin
+          wait (apb_sel && !apb_enable);
+          @(posedge pclk);
+          repeat (offset - 1) @(posedge clk);
+          send_flit(build_flit(build, old_cluster), KIND_EITHER, build);
+        end
+      join
+      wait_ring_drained(1000);
+      if (builds[build].state == STATE_PASSED) begin
+        $display("cycle %0d: BUILD for cluster %h offered %0d cycles after the COMMIT's setup edge passed on", cycle,
+                 old_cluster, offset);
+      end else begin
+        taken_builds.push_back(build);
+        taken_offsets.push_back(offset);
+        $display("cycle %0d: BUILD for cluster %h offered %0d cycles after the COMMIT's setup edge was taken", cycle,
+                 old_cluster, offset);
+      end
+    end
+    wait_idle(5000, "builds around the COMMITs");
+
+    // Check the bounds of every taken BUILD
+    foreach (taken_builds[item]) begin
+      build = taken_builds[item];
+      if (builds[build].wrong_records > 0) begin
+        fail_check($sformatf("BUILD for cluster %h offered %0d cycles after the COMMIT's setup edge was taken, but %0d of its records differ from those of the old bounds",
+                             builds[build].cluster, taken_offsets[item], builds[build].wrong_records));
+      end else begin
+        $display("cycle %0d: BUILD for cluster %h offered %0d cycles after the COMMIT's setup edge wrote the records of the old bounds",
+                 cycle, builds[build].cluster, taken_offsets[item]);
+      end
+    end
+    if (taken_builds.size() < 2) begin
+      fail_check("no two BUILDs for the old id were taken, so the sweep never met the change of id");
+    end
   endtask
 
   task automatic test_apb();
@@ -2313,6 +2892,172 @@ module buru_tlas_tb;
     run_build(300, GEN_NORMAL, copy_scene, first);
     wait_idle(30000, "apb builds");
     apb_status_check(32'd1, "when idle");
+
+    // Check changes of cluster id
+    check_commit_enables_cluster();
+    check_commit_around_build();
+  endtask
+
+  // Write CTRL right after an APB reset
+  task automatic check_write_after_apb_reset();
+    int waits;
+    string setup_place;
+    for (int variant = 0; variant < 2; variant++) begin
+      configure(1'b1, 8'hB8, copy_scene);
+
+      // Reset, releasing just before a pclk edge
+      setup_place = (variant == 0) ? "between the synchronizer's two edges" : "in the first cycle after the reset ends";
+      $display("cycle %0d: APB reset, then a CTRL write with its setup cycle %s", cycle, setup_place);
+      @(posedge pclk);
+      #1.2;
+      presetn = 1'b0;
+      working_ctrl = 32'd0;
+      working_scene = '0;
+      committed_ctrl = 32'd0;
+      committed_scene = '0;
+      repeat (3) @(posedge pclk);
+      #(2.0 * pclk_half_ns - 0.2);
+      presetn = 1'b1;
+
+      // Write enable and cluster b9 with no COMMIT
+      repeat (variant + 1) @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = 1'b1;
+      apb_addr = ADDR_CTRL;
+      apb_wdata = 32'h0000_B901;
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_enable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_ready) begin
+          break;
+        end
+        waits++;
+        if (waits > 20) begin
+          fail("CTRL write after the APB reset not completed after 20 cycles");
+          break;
+        end
+      end
+      if (apb_slverr) begin
+        fail("CTRL write after the APB reset gave apb_slverr");
+      end
+      if (variant == 1 && waits != 0) begin
+        fail($sformatf("CTRL write in the first cycle after the APB reset took %0d wait cycles", waits));
+      end
+      #(APB_DRIVE_NS);
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_write = 1'b0;
+      model_write(ADDR_CTRL, 32'h0000_B901);
+      checked_registers++;
+      apb_read_check(ADDR_CTRL, working_ctrl, 1'b0, "CTRL written after the APB reset");
+
+      // Wait for the refresh
+      repeat (REFRESH_PCLK_BOUND + 2) @(posedge pclk);
+      copy_ctrl = 32'd0;
+      copy_scene = '0;
+      apb_status_check(32'd1, "after the APB reset");
+      passing_builds.delete();
+      send_passing_build(2, 8'hB9, "CTRL written after the APB reset, never committed");
+      send_passing_build(2, 8'hB8, "block disabled by the APB reset");
+      wait_ring_drained(2000);
+      check_passing_builds("after the APB reset and an uncommitted CTRL write");
+      wait_idle(5000, "BUILDs after the APB reset");
+    end
+
+    // Refresh from the cleared committed set
+    $display("cycle %0d: core reset with CTRL written after the APB reset but never committed", cycle);
+    @(posedge clk);
+    #(0.3 * clk_period_ns);
+    rst_n = 1'b0;
+    l2_running = 1'b0;
+    void'(forget_core_work());
+    repeat (6) @(posedge clk);
+    #(0.6 * clk_period_ns);
+    rst_n = 1'b1;
+    l2_running = 1'b1;
+    repeat (REFRESH_PCLK_BOUND + 2) @(posedge pclk);
+    apb_status_check(32'd1, "after the core reset");
+    send_passing_build(2, 8'hB9, "CTRL written after the APB reset, never committed");
+    send_passing_build(2, 8'hB8, "block disabled by the APB reset");
+    wait_ring_drained(2000);
+    check_passing_builds("after a core reset that refreshed the copy from the committed set");
+    wait_idle(5000, "BUILDs after the core reset");
+    apb_read_check(ADDR_CTRL, working_ctrl, 1'b0, "CTRL after the core reset");
+  endtask
+
+  // Reset the APB domain as a BUILD starts waiting
+  task automatic check_status_after_apb_reset();
+    int running;
+    int waiting;
+    real release_ns;
+    real sample_ns;
+    real delay;
+    logic [31:0] status;
+    bit current;
+    int wrong;
+    string reads;
+    $display("cycle %0d: APB resets just after a BUILD becomes waiting behind a running one", cycle);
+    wr_ready_pattern = random_pattern(0);
+    configure(1'b1, 8'hB8, copy_scene);
+    new_build(4, GEN_NORMAL, 8'hB8, copy_scene, running);
+    send_build(running, 2000);
+    for (int round = 0; round < 6; round++) begin
+      apb_status_check(32'd3, "with one build running");
+      new_build(4, GEN_NORMAL, 8'hB8, copy_scene, waiting);
+      send_flit(build_flit(waiting, 8'hB8), KIND_ACCEPT, waiting);
+      wait_state(waiting, STATE_ACCEPTED, 2000);
+
+      // Reset for 19 ns
+      delay = 0.3 + 1.0 * round;
+      #(delay);
+      presetn = 1'b0;
+      working_ctrl = 32'd0;
+      working_scene = '0;
+      committed_ctrl = 32'd0;
+      committed_scene = '0;
+      #19.0;
+      presetn = 1'b1;
+      release_ns = $realtime;
+
+      // Expect 0 until the first transfer after the reset, which brings the current state 7
+      current = 1'b0;
+      wrong = 0;
+      reads = "";
+      for (int read = 0; read < 5; read++) begin
+        apb_read_value(ADDR_STATUS, status);
+        sample_ns = $realtime - APB_DRIVE_NS - 2.0 * pclk_half_ns - release_ns;
+        reads = {reads, $sformatf(" %0d at %0.1f ns", status, sample_ns)};
+        if (status == 32'd7) begin
+          current = 1'b1;
+        end else if (status != 32'd0 || current || sample_ns >= 2.0 * pclk_half_ns * STATUS_RESET_PCLK_BOUND) begin
+          wrong++;
+        end
+        checked_registers++;
+      end
+      if (wrong > 0) begin
+        fail_check($sformatf("STATUS after an APB reset %0.1f ns after a BUILD entered read%s; expected 0, then the current 7 within %0d pclk cycles of the release",
+                             delay, reads, STATUS_RESET_PCLK_BOUND));
+      end else begin
+        $display("cycle %0d: APB reset %0.1f ns after a BUILD entered: STATUS read%s", cycle, delay, reads);
+      end
+
+      // Finish the running build and enable again
+      copy_ctrl = 32'd0;
+      copy_scene = '0;
+      wr_ready_pattern = random_pattern(100);
+      wait_state(running, STATE_WRITTEN, 5000);
+      wr_ready_pattern = random_pattern(0);
+      running = waiting;
+      apb_write_check(ADDR_CTRL, {16'd0, 8'hB8, 8'h01}, 1'b0, "CTRL");
+      apb_commit();
+    end
+    wr_ready_pattern = random_pattern(100);
+    wait_idle(5000, "builds across the APB resets");
   endtask
 
   task automatic test_apb_reset();
@@ -2412,10 +3157,120 @@ module buru_tlas_tb;
     new_build(300, GEN_NORMAL, 8'd9, copy_scene, third);
     send_build(third, 2000);
     wait_idle(20000, "build after the APB reset");
+
+    // Check writes and STATUS just after an APB reset
+    ring_background_percent = 0;
+    check_write_after_apb_reset();
+    check_status_after_apb_reset();
   endtask
 
   bit commit_done = 1'b0;
   longint commit_done_cycle = 0;
+
+  // Forget work that a core reset abandons
+  function automatic int forget_core_work();
+    int lost;
+    lost = ring_expect.size();
+    foreach (ring_expect[item]) begin
+      if (ring_expect[item].kind == KIND_EITHER) begin
+        builds[ring_expect[item].build].state = STATE_ABANDONED;
+      end
+    end
+    ring_expect.delete();
+    l2_queue.delete();
+    for (int slot = done_slot; slot < accepted.size(); slot++) begin
+      builds[accepted[slot]].state = STATE_ABANDONED;
+    end
+    request_slot = accepted.size();
+    request_position = 0;
+    write_slot = accepted.size();
+    write_position = 0;
+    done_slot = accepted.size();
+    done_hold_count.delete();
+    return lost;
+  endfunction
+
+  // Offer BUILDs for cluster 0 across a refresh
+  task automatic check_match_after_core_reset();
+    int build;
+    real length;
+    configure(1'b1, 8'hD7, scene_of(fp_negate(F_128), F_128));
+
+    // Vary the reset length, which moves the refresh among the BUILDs
+    for (int step = 0; step < 4; step++) begin
+      length = 10.6 + 2.0 * step;
+      $display("cycle %0d: core reset of %0.1f ns with BUILDs for cluster 0 offered from its release on", cycle, length);
+      passing_builds.delete();
+      prepare_passing_builds(64, 8'd0, "the copy is invalid, then holds cluster d7");
+      @(posedge clk);
+      #(0.9 * clk_period_ns);
+      rst_n = 1'b0;
+      l2_running = 1'b0;
+      send_prepared_builds();
+      #(length);
+      rst_n = 1'b1;
+      l2_running = 1'b1;
+      wait_ring_drained(2000);
+      check_passing_builds($sformatf("across the refresh after a core reset of %0.1f ns", length));
+      wait_idle(5000, "BUILDs across the refresh");
+    end
+
+    // Send a BUILD for the refreshed cluster
+    apb_status_check(32'd1, "after the core reset");
+    new_build(20, GEN_NORMAL, 8'hD7, copy_scene, build);
+    send_build(build, 2000);
+    wait_idle(5000, "build for cluster d7 after the core reset");
+  endtask
+
+  // Sweep core resets across the STATUS transfer
+  task automatic check_status_through_core_reset();
+    int first;
+    int second;
+    real delay;
+    logic [31:0] status;
+    int wrong;
+    string reads;
+    $display("cycle %0d: core resets at points across the STATUS transfer, one build running and one waiting", cycle);
+    wr_ready_pattern = random_pattern(0);
+    for (int step = 0; step < 10; step++) begin
+      new_build(16, GEN_NORMAL, copy_ctrl[15:8], copy_scene, first);
+      send_build(first, 2000);
+      new_build(16, GEN_NORMAL, copy_ctrl[15:8], copy_scene, second);
+      send_build(second, 2000);
+      apb_status_check(32'd7, "with one build running and one waiting");
+
+      // Reset at the next point
+      @(posedge pclk);
+      delay = 0.3 + 1.3 * step;
+      #(delay);
+      rst_n = 1'b0;
+      l2_running = 1'b0;
+      rsp_valid = 1'b0;
+      void'(forget_core_work());
+
+      // Read STATUS during the reset
+      wrong = 0;
+      reads = "";
+      for (int read = 0; read < 3; read++) begin
+        apb_read_value(ADDR_STATUS, status);
+        reads = {reads, $sformatf(" %0d", status)};
+        if (status != 32'd7) begin
+          wrong++;
+        end
+        checked_registers++;
+      end
+      rst_n = 1'b1;
+      l2_running = 1'b1;
+      if (wrong > 0) begin
+        fail_check($sformatf("STATUS during a core reset %0.1f ns after a pclk edge read%s; expected 7, the last value sent before the reset",
+                             delay, reads));
+      end else begin
+        $display("cycle %0d: core reset %0.1f ns after a pclk edge: STATUS read%s", cycle, delay, reads);
+      end
+      apb_status_check(32'd1, "after the core reset");
+    end
+    wr_ready_pattern = random_pattern(100);
+  endtask
 
   task automatic test_core_reset();
     int first;
@@ -2467,23 +3322,7 @@ module buru_tlas_tb;
     rsp_valid = 1'b0;
     #(0.05 * clk_period_ns);
     check_core_ports_low("as rst_n falls");
-    lost = ring_expect.size();
-    foreach (ring_expect[item]) begin
-      if (ring_expect[item].kind == KIND_EITHER) begin
-        builds[ring_expect[item].build].state = STATE_ABANDONED;
-      end
-    end
-    ring_expect.delete();
-    l2_queue.delete();
-    for (int slot = done_slot; slot < accepted.size(); slot++) begin
-      builds[accepted[slot]].state = STATE_ABANDONED;
-    end
-    request_slot = accepted.size();
-    request_position = 0;
-    write_slot = accepted.size();
-    write_position = 0;
-    done_slot = accepted.size();
-    done_hold_count.delete();
+    lost = forget_core_work();
     lost_flits_total += lost;
     $display("core reset: %0d ring flits lost, the specification's bound is %0d", lost, LOST_FLIT_BOUND);
     if (lost > LOST_FLIT_BOUND) begin
@@ -2582,6 +3421,10 @@ module buru_tlas_tb;
     new_build(250, GEN_NORMAL, copy_ctrl[15:8], copy_scene, third);
     send_build(third, 2000);
     wait_idle(20000, "build after the second core reset");
+
+    // Check BUILD matching and STATUS across core resets
+    check_match_after_core_reset();
+    check_status_through_core_reset();
   endtask
 
   // Main sequence

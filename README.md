@@ -12,22 +12,26 @@ records, hold results and keep the bin table.
 
 ![Routed transform tile, cells coloured by threshold voltage (SLVT red, LVT orange, RVT blue), M5 straps and spine-edge pins in green](runs/pictures/xform_tile_6_final.png)
 
-Both levels give SIGNOFF PASS from the `signoff` command. The transform
-tile is routed, streamed to GDS and signed off (runs tile-signoff-6 to
-tile-signoff-8). The top on the current RTL routes clean (run top-route-6),
-and four ECO stages on its routed database (runs top-eco-2, top-eco-3,
-top-eco-5 and top-eco-6) repair hold, setup and slew. The whole sign-off run
-of that layout gives SIGNOFF PASS with 31 items: DRC, LVS, routing, slack
+The transform tile is routed, streamed to GDS and signed off (runs
+tile-signoff-6 to tile-signoff-8). The top is not signed off on the current
+RTL. Its RTL changed after its last sign-off, because bench cases of the
+interface specification's rules showed three faults in the configuration
+and status crossing (run config-crossing-1, `runs/config-crossing-1.rst`),
+and its layout is being rebuilt from that RTL (run top-route-7,
+`runs/top-route-7.rst`). The last whole sign-off run of the top, on the
+layout of the RTL before that change (commit 6ce5a1c, with four ECO stages
+on its routed database, runs top-eco-2, top-eco-3, top-eco-5 and
+top-eco-6), gave SIGNOFF PASS with 31 items: DRC, LVS, routing, slack
 (+7.9 ps setup at SS, +2.6 ps hold at FF), clocks, electrical, static IR
 drop (1.93% on VDD), bench, coverage, mutants, goals and faults among them
-(run top-signoff-8, `runs/top-signoff-8.rst`). The design is nevertheless
-not complete against its targets: the project's own flat timing of the top
-with its tiles misses setup by 123.7 ps at SS on the broadcast into the
-tiles, whose input slew the tile views do not model, and the skew over
-every register is 124.8 ps against 100 (run flat-timing-4), so `make
-signoff` as a whole fails and no release is stated. See Status.
+(run top-signoff-8, `runs/top-signoff-8.rst`). On that layout the
+project's own flat timing of the top with its tiles missed setup by
+123.7 ps at SS on the broadcast into the tiles, whose input slew the tile
+views do not model, and the skew over every register was 124.8 ps against
+100 (run flat-timing-4), so `make signoff` as a whole fails and no release
+is stated. See Status.
 
-![Routed top level after the last repair stage (run top-eco-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_6_eco.png)
+![Routed top level of commit 6ce5a1c after the last repair stage (run top-eco-6), filler and decap cells left out: tiles in white, SRAMs in green, the top's cells coloured by threshold voltage](runs/pictures/buru_tlas_6_6_eco.png)
 
 ## Targets and measured results
 
@@ -37,14 +41,14 @@ Figures name the run that made them; run records are in `runs/`.
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
 | Clock, tile | 1.0 GHz at SS | +34.4 ps setup at SS, +17.5 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-6.rst` |
-| Clock, top | 1.0 GHz at SS | +7.9 ps setup at SS and +2.6 ps hold at FF after the last repair stage, routed and extracted; SIGNOFF PASS | `runs/top-signoff-8.rst` |
+| Clock, top | 1.0 GHz at SS | +7.9 ps setup at SS and +2.6 ps hold at FF after the last repair stage, routed and extracted; SIGNOFF PASS on the layout of commit 6ce5a1c, not yet on the current RTL | `runs/top-signoff-8.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
 | Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-8), tile 6,311.2 um2 (`goals` passes, run tile-signoff-8) | `runs/signoff.csv` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, commit 02b67bb (top), f1ffd83 (tile) |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, commit 02b67bb (top), f1ffd83 (tile) |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (top 990 lines, 483 branches) | `signoff --only coverage`, run config-crossing-1 (top), commit f1ffd83 (tile) |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, run config-crossing-1 (top), commit f1ffd83 (tile) |
 | Clock insertion and skew | at most 595 ps and 100 ps | 585.3 ps at the latest register, 124.8 ps of skew at SS (fails) and 96.6 ps at FF, in flat timing of the layout of run top-eco-6 with its tiles | `runs/flat-timing-4.rst` |
 | Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 3.8 ps, on the layout of run top-eco-6 | `runs/top-models-3.rst` |
 | Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup with at least 329.1 ps at SS and hold with 130.0 ps at FF on every ring path | `runs/top-models-3.rst` |
