@@ -97,17 +97,22 @@ Closed:
   coverage; mutants caught above their bars.
 - RTL frozen at commit fd52247 (design plan, RTL freeze). Outline at the
   freeze: 574.992 x 282.420 um, 162,389 um2, 2.04:1, with every channel
-  between macros at most 12 um. Four top-level changes since, each with its
+  between macros at most 12 um. Five top-level changes since, each with its
   reason in the plan's RTL freeze section: the result OR bus runs as one
   chain of links a side and each tile has its own reset synchronizer
-  (commit 5f4a2b9), the ring stage is three modules (commit 02b67bb), and
-  the ring stage has a third skid buffer in the centre (commit 0422440).
+  (commit 5f4a2b9), the ring stage is three modules (commit 02b67bb), the
+  ring stage has a third skid buffer in the centre (commit 0422440), and
+  the configuration and status crossing was corrected (commit 94d2bdd, run
+  config-crossing-1): the ring's match flags use the copy's id of their own
+  cycle, a refresh after an APB reset sends the reset values, and the
+  status handshake stays closed under either reset.
 - `TILE_COUNT` set to 12 from the placed cell counts.
 - Transform tile through every stage, signed off (SIGNOFF PASS, runs
   tile-signoff-2 to tile-signoff-6, and again on this state with 27 checks
   passing, runs tile-signoff-7 and tile-signoff-8), with views rewritten with its wires and
   derates (run tile-views-1).
-- Top sign-off: the whole sign-off run of the layout after the last repair
+- Top sign-off on the RTL of commit 6ce5a1c, before the crossing change:
+  the whole sign-off run of the layout after the last repair
   stage gives SIGNOFF PASS with 31 items (run top-signoff-8,
   `runs/top-signoff-8.rst`): setup +7.9 ps at SS, hold +2.6 ps at FF,
   slew at most 291.2 ps at SS against 320, clock slew 53.5 ps at TT, port
@@ -148,6 +153,14 @@ Closed:
   flat-timing-2).
 
 Open, with what was measured:
+- The top is not signed off on the current RTL. Its layout is being rebuilt
+  from synthesis (run top-route-7, `runs/top-route-7.rst`): placement at
+  -13.3 ps, the clock tree at +1.3 ps and global route at +9.1 ps of setup
+  at SS with 7 overflows, and hold at -11.9 ps at SS after global route.
+  Detailed route, the ECO stages, the final stage, sign-off, flat timing,
+  the target check, the views and the hand-off checks have not run on it.
+  The figures below and the views in `views/` are of the layout of commit
+  6ce5a1c's RTL.
 - Flat timing misses setup by 123.7 ps at SS (TNS -4,203.2 ps) on the
   delivered layout (`runs/flat-timing-4.rst`), and by 125.1 ps on 142
   broadcast bits into the tiles on an earlier layout
