@@ -1021,6 +1021,17 @@ without fill, taps or macros.
      -
      -
      - top-route-7
+   * - top-route-7
+     - top
+     - the commit that adds its record, on top-grt-11
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     - top-route-7
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

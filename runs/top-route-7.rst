@@ -47,11 +47,13 @@ Hold at SS reads -11.9 ps after global route, where run top-route-6 read
 Detailed route (run top-route-7)
 --------------------------------
 
-Detailed route runs on 14 threads and had not ended when this record was
-written.
+The router's violations after each iteration were 28,665, 5,618, 4,722,
+458, 57, 29, 26, 26 and 0, on 14 threads in 68 min 42 s with a peak of
+31.1 GB (run top-route-6: 0 after 10 iterations in 59 min 38 s). The routed
+top has 1,410,530 um of wire and 753,965 vias.
 
 Not yet run
 -----------
 
-The ECO stages, the final stage, sign-off, flat timing and the target check
-have not run on this RTL.
+The ECO stages after detailed route, the final stage, sign-off, flat timing
+and the target check had not ended when this record was written.
