@@ -52,6 +52,15 @@ The router's violations after each iteration were 28,665, 5,618, 4,722,
 31.1 GB (run top-route-6: 0 after 10 iterations in 59 min 38 s). The routed
 top has 1,410,530 um of wire and 753,965 vias.
 
+.. image:: pictures/buru_tlas_top-route-7.png
+
+The picture of the routed database leaves out filler and decap cells:
+tiles are the white boxes, SRAMs green, and the top's cells coloured by
+threshold voltage. It was drawn by the commands of the ``pictures`` target
+(``flow/common/write_def.tcl`` with ``PICTURE_FILLERS=off``, then
+``scripts/layout_picture.py --width 900``) into a file named after the run,
+so that the picture of run top-route-6 stays as it was.
+
 Not yet run
 -----------
 
