@@ -1032,6 +1032,17 @@ without fill, taps or macros.
      - 0 router violations
      -
      - top-route-7
+   * - top-eco-8
+     - top
+     - the commit that adds its record, on top-route-7
+     - first ECO stage (hold cells, incremental route, threshold swaps)
+     - +0.5
+     -
+     - -2.3
+     -
+     - 0 router violations
+     -
+     - top-route-7
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

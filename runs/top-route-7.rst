@@ -1,5 +1,5 @@
-Top on the RTL of run config-crossing-1 (runs top-place-19 to top-route-7)
-==========================================================================
+Top on the RTL of run config-crossing-1 (runs top-place-19 to top-eco-8)
+========================================================================
 
 The top runs again from synthesis on the RTL of run config-crossing-1, whose
 configuration copy stages its cluster id for the ring stage, with the flow
@@ -61,8 +61,29 @@ threshold voltage. It was drawn by the commands of the ``pictures`` target
 ``scripts/layout_picture.py --width 900``) into a file named after the run,
 so that the picture of run top-route-6 stays as it was.
 
+First ECO stage (run top-eco-8)
+-------------------------------
+
+``make build/buru_tlas/6_3_eco.odb`` ran its unchanged scripts on the routed
+top. On the extracted wires before the stage, setup read -64.6 ps at SS and
+hold -29.3 ps at SS and -21.5 ps at FF. Sizing took setup to +5.4 ps, and
+hold repair with a 5 ps margin inserted 325 delay cells, so 1,208 nets were
+routed again. The incremental route's violations after each iteration
+were 1,886, 102, 74, 9, 9 and 0, in 53 min 53 s with a peak of 34.1 GB.
+From the stage's report::
+
+  eco timing: before setup -3.1 ps, hold -9.9 ps
+  eco timing: round 1, 2 setup and 8 hold endpoints missed, 5 and 14 cells swapped
+  eco timing: after setup 0.5 ps, hold -2.3 ps
+  eco timing: 19 swaps written to build/buru_tlas/6_3_eco.odb
+
+Run top-eco-2, the same stage on the layout of run top-route-6, ended at
++5.3 ps of setup and -4.6 ps of hold. The closing stage (``6_4_eco``) works
+on these misses next.
+
 Not yet run
 -----------
 
-The ECO stages after detailed route, the final stage, sign-off, flat timing
-and the target check had not ended when this record was written.
+The closing stage and the two repeater stages after it, the final stage,
+sign-off, flat timing and the target check had not ended when this record
+was written.
