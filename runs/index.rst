@@ -1043,6 +1043,17 @@ without fill, taps or macros.
      - 0 router violations
      -
      - top-route-7
+   * - top-eco-9
+     - top
+     - the commit that adds its record, on top-eco-8
+     - closing stage; its incremental route had not ended
+     - +15.0 (before route)
+     -
+     - -2.3 (before route)
+     -
+     - 9,075 router violations after the first iteration
+     -
+     - top-route-7
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -81,9 +81,22 @@ Run top-eco-2, the same stage on the layout of run top-route-6, ended at
 +5.3 ps of setup and -4.6 ps of hold. The closing stage (``6_4_eco``) works
 on these misses next.
 
+Closing stage (run top-eco-9, not ended)
+----------------------------------------
+
+``make build/buru_tlas/6_4_eco.odb`` moved 3 clock drivers toward their
+sinks (9 clock pins over 60 ps at TT before), sized 192 drivers for slew
+in four rounds, with 4 left over the target (three ``AO21x2`` cells in
+``u_collect/gen_west[5].u_link`` that have no stronger cell, and one
+``BUFx10``), and inserted 167 cells. In its own timing setup went from
++5.4 to +15.0 ps at SS, hold read +4.2 ps at SS and -2.3 ps at FF, and
+1,274 nets were to be routed again. Its incremental route left 9,075
+violations after the first iteration, against 1,886 in run top-eco-8, and
+was still in its second iteration when this record was written.
+
 Not yet run
 -----------
 
-The closing stage and the two repeater stages after it, the final stage,
-sign-off, flat timing and the target check had not ended when this record
-was written.
+The closing stage's route, the two repeater stages after it, the final
+stage, sign-off, the views, flat timing, the target check and the hand-off
+checks had not run to their end on this RTL when this record was written.

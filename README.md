@@ -159,8 +159,9 @@ Open, with what was measured:
   at SS with 7 overflows, and hold at -11.9 ps at SS after global route.
   Detailed route ended with no violation after 9 iterations, and the
   first ECO stage (run top-eco-8) with no violation at +0.5 ps of setup
-  and -2.3 ps of hold. The closing and repeater stages after it, the final
-  stage, sign-off, flat timing,
+  and -2.3 ps of hold. The closing stage (run top-eco-9) had not ended its
+  incremental route. The repeater stages after it, the final stage,
+  sign-off, flat timing,
   the target check, the views and the hand-off checks have not run on it.
   The figures below and the views in `views/` are of the layout of commit
   6ce5a1c's RTL.
