@@ -1051,7 +1051,7 @@ without fill, taps or macros.
      -
      - -2.3 (before route)
      -
-     - 9,075 router violations after the first iteration
+     - 460 router violations after iteration 3, not ended
      -
      - top-route-7
 

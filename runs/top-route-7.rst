@@ -90,9 +90,9 @@ in four rounds, with 4 left over the target (three ``AO21x2`` cells in
 ``u_collect/gen_west[5].u_link`` that have no stronger cell, and one
 ``BUFx10``), and inserted 167 cells. In its own timing setup went from
 +5.4 to +15.0 ps at SS, hold read +4.2 ps at SS and -2.3 ps at FF, and
-1,274 nets were to be routed again. Its incremental route left 9,075
-violations after the first iteration, against 1,886 in run top-eco-8, and
-was still in its second iteration when this record was written.
+1,274 nets were to be routed again. Its incremental route left 9,075, 759 and 460
+violations after its first 3 iterations (1,886 after the first in run
+top-eco-8), and had not ended when this record was written.
 
 Not yet run
 -----------
