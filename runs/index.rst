@@ -1054,6 +1054,17 @@ without fill, taps or macros.
      - 460 router violations after iteration 3, not ended
      -
      - top-route-7
+   * - tile-signoff-9
+     - tile
+     - the commit that adds its record, on the tile rebuilt in the build of top-route-7
+     - sign-off run, SIGNOFF PASS (27 checks)
+     - +40.2
+     - 0
+     - +16.4
+     -
+     - 0
+     -
+     - top-route-7
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -22,10 +22,10 @@ xform_tile,core_area_um2,6007.89
 xform_tile,die_area_um2,6311.16
 xform_tile,excepted_endpoints,0
 xform_tile,exceptions,2
-xform_tile,hold_slack_ns,0.017532
+xform_tile,hold_slack_ns,0.016413
 xform_tile,period_ns,1
-xform_tile,power_mw,14.9254
-xform_tile,setup_slack_ns,0.034416
+xform_tile,power_mw,14.9071
+xform_tile,setup_slack_ns,0.040208
 xform_tile,synth_cells,24454
 xform_tile,timed_endpoints,16118
-xform_tile,wire_length_um,136819
+xform_tile,wire_length_um,136847

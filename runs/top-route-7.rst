@@ -94,6 +94,25 @@ in four rounds, with 4 left over the target (three ``AO21x2`` cells in
 violations after its first 3 iterations (1,886 after the first in run
 top-eco-8), and had not ended when this record was written.
 
+Tile sign-off on the rebuilt tile (run tile-signoff-9)
+-------------------------------------------------------
+
+The tile was rebuilt from synthesis in the same build folder as this top
+(its RTL did not change). ``make signoff-xform_tile SIGNOFF_JOBS=4`` ran
+``signoff run signoff/xform_tile.toml -j 4 --record`` on it in 19 min 9 s
+(peak 5.7 GB), beside the closing stage's route::
+
+  PASS  slack        30 of 30 items passed, 211 s
+  PASS  drc          3 of 3 items passed, 1097 s
+  PASS  mutants      2 of 2 items passed, 1143 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS xform_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup is +40.2 ps at SS and hold +16.4 ps, against +34.4 and +17.5 ps in
+run tile-signoff-8; the rebuilt tile is therefore not the same layout as
+that run's, though its inputs' content is. Wire length is 136,847 um and
+power 14.91 mW. ``runs/signoff.csv`` holds these figures.
+
 Not yet run
 -----------
 

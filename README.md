@@ -13,7 +13,7 @@ records, hold results and keep the bin table.
 ![Routed transform tile, cells coloured by threshold voltage (SLVT red, LVT orange, RVT blue), M5 straps and spine-edge pins in green](runs/pictures/xform_tile_6_final.png)
 
 The transform tile is routed, streamed to GDS and signed off (runs
-tile-signoff-6 to tile-signoff-8). The top is not signed off on the current
+tile-signoff-6 to tile-signoff-9). The top is not signed off on the current
 RTL. Its RTL changed after its last sign-off, because bench cases of the
 interface specification's rules showed three faults in the configuration
 and status crossing (run config-crossing-1, `runs/config-crossing-1.rst`),
@@ -40,7 +40,7 @@ Figures name the run that made them; run records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 instance a cycle over 20,000 | 20,000 leaves in 20,000 cycles | bench `test=workload`, commit f1ffd83 |
-| Clock, tile | 1.0 GHz at SS | +34.4 ps setup at SS, +17.5 ps hold, routed and extracted; SIGNOFF PASS | `runs/tile-signoff-6.rst` |
+| Clock, tile | 1.0 GHz at SS | +40.2 ps setup at SS, +16.4 ps hold, routed and extracted, on the tile rebuilt from synthesis with the top of run top-route-7; SIGNOFF PASS (run tile-signoff-9) | `runs/top-route-7.rst` |
 | Clock, top | 1.0 GHz at SS | +7.9 ps setup at SS and +2.6 ps hold at FF after the last repair stage, routed and extracted; SIGNOFF PASS on the layout of commit 6ce5a1c, not yet on the current RTL | `runs/top-signoff-8.rst` |
 | SLVT share | at most 32% of cells | tile 27.2% routed, top 17.6% routed | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
 | Tile utilization | 60% | 59.4% placed, 64.3% routed with the clock tree and 1,847 hold buffers | `runs/tile-route-2.rst`, `runs/tile-signoff-2.rst` |
@@ -109,7 +109,7 @@ Closed:
 - `TILE_COUNT` set to 12 from the placed cell counts.
 - Transform tile through every stage, signed off (SIGNOFF PASS, runs
   tile-signoff-2 to tile-signoff-6, and again on this state with 27 checks
-  passing, runs tile-signoff-7 and tile-signoff-8), with views rewritten with its wires and
+  passing, runs tile-signoff-7 to tile-signoff-9), with views rewritten with its wires and
   derates (run tile-views-1).
 - Top sign-off on the RTL of commit 6ce5a1c, before the crossing change:
   the whole sign-off run of the layout after the last repair
