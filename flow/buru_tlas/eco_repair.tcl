@@ -4,8 +4,9 @@
 # - "electrical" (the default, which the finishing stage reads): a repeater midway on each wire whose far pin is still
 #   over the slew target. On the repeater stage's layout sign-off found one pin over the 320 ps limit at SS,
 #   u_dispatcher/u_broadcast/out_data[586]$_DFF_P_/SI at 324.7 ps (run top-signoff-7): a scan link of 75 um that
-#   that stage's hold repair had given a delay cell at its driver's end. In this scope the stage repairs no hold, since
-#   a repeater only adds delay to the paths through it, and so adds no delay cell of its own on a long wire.
+#   that stage's hold repair had given a delay cell at its driver's end. In this scope the stage runs no hold repair,
+#   since a repeater only adds delay to the paths through it and the repair's delay cells can land at a long wire's
+#   driver end; only a register pin whose hold miss the earlier rounds left gets a delay cell, beside the pin.
 # - "flat" (a trial): also the repairs that flat timing asks for and sign-off, which times the top against the tile
 #   views, does not see (run flat-timing-3). Setup misses at SS by up to 124.1 ps on the broadcast into the tiles'
 #   ld_data pins: the broadcast nets run up to 173 um along the spine channel from one BUFx3 or BUFx4 placement buffer
@@ -564,6 +565,62 @@ if {$repair_scope eq "flat"} {
   repair_timing -hold -hold_margin 8 -setup_margin 10 -verbose
 }
 report_slack repaired
+
+# A delay cell beside each register pin whose hold miss the earlier rounds left
+# Hold repair (repair_timing -hold) in the closing and repeater rounds left one miss at FF on the crossing change's
+# layout (RSZ-0064): u_stage/return_data[359] by 2.3 ps, at the end of a long wire from the input buffer of
+# rsp_data[359], with 204 ps of setup slack at SS (run top-eco-9). A delay cell at the register's end of the wire adds
+# delay to the paths into that pin alone, and leaves the long wire to its old driver, so no weak cell drives it. A pin
+# whose hold slack at any corner is under hold_margin gets a cell, where its setup slack covers the guard, and at most
+# hold_cells_per_pin of them. The margin allows for sign-off's extraction, which read hold at FF 1.9 ps better than this
+# stage on the layout before (+0.7 ps here, +2.6 ps in run top-signoff-8). The timer drops the extracted wire of a net
+# whose pins change, so a pin can read worse after its first cell than before and get a second one; the guard is
+# checked before each.
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_margin 3.0
+set hold_setup_guard 40.0
+set hold_cells_per_pin 3
+set hold_cells 0
+set hold_refused [dict create]
+for {set round 1} {$round <= $hold_cells_per_pin} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  set pins {}
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port] || [dict exists $hold_refused $name] || $name in $pins} {
+      continue
+    }
+    lappend pins $name
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach name $pins {
+    set pin [get_pins $name]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$setup < $hold_setup_guard} {
+      puts [format "eco repair: %s misses hold by %.1f ps with %.1f ps of setup slack, no delay cell" $name [expr {-$hold}] \
+        $setup]
+      dict set hold_refused $name 1
+      continue
+    }
+    incr hold_cells
+    set iterm [sta::sta_to_db_pin $pin]
+    set xy [pin_xy $iterm]
+    set inst [insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_repair_hold_$hold_cells \
+      -net_name eco_repair_hold_net_$hold_cells -location [list [format %.3f [lindex $xy 0]] [format %.3f [lindex $xy 1]]]]
+    if {[catch {$inst getMaster}]} {
+      set inst [sta::sta_to_db_inst $inst]
+    }
+    puts [format "eco repair: %s, hold %.1f ps and setup %.1f ps, gets %s, hold now %.1f ps" $name $hold $setup \
+      [$inst getName] [get_property [get_pins $name] slack_min]]
+  }
+}
+report_line "hold_cells_inserted $hold_cells"
+report_line "hold_pins_refused [dict size $hold_refused]"
+report_slack held
 
 if {[info exists ::env(ECO_REPAIR_STOP)] && $::env(ECO_REPAIR_STOP) eq "plan"} {
   puts "eco repair: stopping after the edits and repairs, as ECO_REPAIR_STOP asks"
