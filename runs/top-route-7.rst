@@ -81,8 +81,8 @@ Run top-eco-2, the same stage on the layout of run top-route-6, ended at
 +5.3 ps of setup and -4.6 ps of hold. The closing stage (``6_4_eco``) works
 on these misses next.
 
-Closing stage (run top-eco-9, not ended)
-----------------------------------------
+Closing stage (run top-eco-9)
+-----------------------------
 
 ``make build/buru_tlas/6_4_eco.odb`` moved 3 clock drivers toward their
 sinks (9 clock pins over 60 ps at TT before), sized 192 drivers for slew
@@ -90,9 +90,75 @@ in four rounds, with 4 left over the target (three ``AO21x2`` cells in
 ``u_collect/gen_west[5].u_link`` that have no stronger cell, and one
 ``BUFx10``), and inserted 167 cells. In its own timing setup went from
 +5.4 to +15.0 ps at SS, hold read +4.2 ps at SS and -2.3 ps at FF, and
-1,274 nets were to be routed again. Its incremental route left 9,075, 759 and 460
-violations after its first 3 iterations (1,886 after the first in run
-top-eco-8), and had not ended when this record was written.
+1,274 nets (487 of them beside changed cells) were routed again. A first
+start of this stage was stopped by the end of a session after its third
+iteration; the stage ran again from its start in the next session, from
+05:52 to 07:31 on 2026-12-26. The incremental route's violations after
+each iteration were 10,514, 844, 517, 58, 21, 19 and 0 (1 h 6 min 37 s,
+peak 34.0 GB). After it, on the stage's extraction::
+
+  eco close: hold_wns_routed_slow_ps 0.2
+  eco close: setup_wns_routed_slow_ps 13.8
+  eco close: hold_wns_routed_fast_ps -5.0
+  eco timing: after setup 13.8 ps, hold -2.3 ps
+  eco timing: 1 swaps written to build/buru_tlas/6_4_swaps/6_3_eco.odb
+
+The one hold miss left is ``u_stage/return_data[359]`` at FF: the input
+buffer of ``rsp_data[359]`` drives a wire with 27.5 ps of delay to the
+register, with 204.0 ps of setup slack at SS. ``repair_timing -hold``
+stopped on it with ``RSZ-0064`` (Unable to repair all hold checks within
+margin) after 190 iterations that did not move it, and the threshold swaps
+have no slower cell for its RVT input buffer.
+
+Repeater stage (run top-eco-10)
+-------------------------------
+
+``make build/buru_tlas/6_5_eco.odb`` (07:31 to 08:14) found 11 pins over
+the 290 ps slew target at SS and put a ``BUFx4f`` repeater midway on each
+wire, sized for setup (+13.8 to +19.3 ps), and its hold repair inserted 21
+delay cells (32 cells in all, 33 changed, 116 nets routed again, 49 of
+them beside changed cells, and the 267 nets of the result SRAM cleared
+ahead of the route, as in runs top-eco-5 and top-eco-6). The violations
+after each iteration were 1,048, 63, 34, 5, 5 and 0. After the route setup
+read -12.6 ps at SS, and the threshold swaps took it to +2.7 ps with 4
+cells; hold stayed at -2.3 ps at FF on the same register.
+
+Last repair stage (run top-eco-11)
+----------------------------------
+
+The last repair stage (``6_6_eco``) first ran with its script unchanged,
+from 08:14; it was stopped during its route, since its script changed (run top-eco-11 is
+the second start). From commit 34191da the stage also puts a delay cell
+(``HB1xp67`` RVT) beside each pin whose hold slack is under 3 ps at either
+corner, where the pin's setup slack is at least 40 ps. A probe of the
+changed script on the closing stage's database (``ECO_REPAIR_STOP=plan``,
+in a build folder of its own, no route) put in 14 cells and read hold at
+FF from -2.3 to +3.6 ps. ``make top-final`` then ran the stage again from
+08:22 to 09:12. It found no pin over the slew target, sized for setup
+(+2.7 to +16.4 ps at SS), and put in 4 delay cells::
+
+  eco repair: u_stage/return_data[359]$_DFF_P_/D, hold -2.3 ps and setup 204.0 ps, gets eco_repair_hold_126412, hold now -13.8 ps
+  eco repair: u_stage/return_data[304]$_DFF_P_/D, hold 1.0 ps and setup 200.5 ps, gets eco_repair_hold_226413, hold now 31.0 ps
+  eco repair: u_stage/return_data[359]$_DFF_P_/D, hold -13.8 ps and setup 208.6 ps, gets eco_repair_hold_326414, hold now -1.7 ps
+  eco repair: u_stage/return_data[359]$_DFF_P_/D, hold -1.7 ps and setup 180.2 ps, gets eco_repair_hold_426415, hold now 10.1 ps
+
+The timer drops the extracted wire of a net whose pins change, so
+``return_data[359]`` read 11.5 ps worse after its first cell, without the
+27.5 ps wire, and got three cells in all. Its setup slack at SS, 180.2 ps
+before the last cell, covers them. 7 cells changed, 23 nets (8 beside
+changed cells) and the result SRAM's 267 nets were routed again; the
+violations after each iteration were 478, 15, 2 and 0 (44 min 36 s, peak
+31.7 GB). After the route and extraction::
+
+  eco repair: route_violations 0
+  eco repair: hold_wns_routed_slow_ps 6.5
+  eco repair: setup_wns_routed_slow_ps 16.4
+  eco repair: hold_wns_routed_fast_ps 3.6
+  eco repair: setup_wns_routed_fast_ps 202.6
+
+The ``slew_pins_over_limit_routed`` line counts 3,749 pins, all of them
+tile input pins, to which the session's design-wide limit applies and
+sign-off's electrical item does not (as in run top-eco-6).
 
 Tile sign-off on the rebuilt tile (run tile-signoff-9)
 -------------------------------------------------------
