@@ -1046,12 +1046,34 @@ without fill, taps or macros.
    * - top-eco-9
      - top
      - the commit that adds its record, on top-eco-8
-     - closing stage; its incremental route had not ended
-     - +15.0 (before route)
+     - closing stage (slew sizing, clock drivers, incremental route, threshold swaps)
+     - +13.8
+     - 0
+     - -2.3
      -
-     - -2.3 (before route)
+     - 0 router violations
      -
-     - 460 router violations after iteration 3, not ended
+     - top-route-7
+   * - top-eco-10
+     - top
+     - the commit that adds its record, on top-eco-9
+     - repeater stage (11 repeaters, 21 delay cells, incremental route, threshold swaps)
+     - +2.7
+     - 0
+     - -2.3
+     -
+     - 0 router violations
+     -
+     - top-route-7
+   * - top-eco-11
+     - top
+     - 34191da, on top-eco-10
+     - last repair stage (setup sizing, 4 delay cells beside hold pins, incremental route)
+     - +16.4
+     - 0
+     - +3.6
+     -
+     - 0 router violations
      -
      - top-route-7
    * - tile-signoff-9
