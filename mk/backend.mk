@@ -140,13 +140,18 @@ $(TOP)/6_6_eco.odb: $(TOP)/6_5_eco.odb $(TOP)/6_6_eco.sig
 	$(call backend_openroad,8) flow/buru_tlas/eco_repair.tcl 2>&1 | tee $(TOP)/6_6_eco.log
 	mv $(TOP)/6_6_repair.odb $@
 
+# Threshold swaps against the port budgets as counted on the extracted wires, see flow/buru_tlas/eco_budget.tcl
+$(eval $(call stage_signature,$(TOP)/6_7_eco,flow/buru_tlas/eco_budget.tcl $(COMMON) $(TOP_SDC)))
+$(TOP)/6_7_eco.odb: $(TOP)/6_6_eco.odb $(TOP)/6_7_eco.sig
+	$(call backend_openroad,8) flow/buru_tlas/eco_budget.tcl 2>&1 | tee $(TOP)/6_7_eco.log
+
 # The finishing script reads 6_3_eco.odb in the build folder that it is given, so it runs in a folder of its own
-# whose 6_3_eco.odb is the last repair round's database
+# whose 6_3_eco.odb is the budget round's database
 $(eval $(call stage_signature,$(TOP)/6_final,flow/common/finish.tcl $(COMMON) $(TOP_SDC)))
-$(TOP)/6_final.odb: $(TOP)/6_6_eco.odb $(TOP)/6_final.sig
+$(TOP)/6_final.odb: $(TOP)/6_7_eco.odb $(TOP)/6_final.sig
 	rm -rf $(TOP)/6_final_run
 	mkdir -p $(TOP)/6_final_run
-	ln -s ../6_6_eco.odb $(TOP)/6_final_run/6_3_eco.odb
+	ln -s ../6_7_eco.odb $(TOP)/6_final_run/6_3_eco.odb
 	BUILD_DIR=$(TOP)/6_final_run $(call backend_openroad,4) flow/common/finish.tcl 2>&1 | tee $(TOP)/6_final.log
 	rm $(TOP)/6_final_run/6_3_eco.odb
 	mv $(TOP)/6_final_run/6_final.* $(TOP)/
