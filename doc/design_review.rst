@@ -293,7 +293,9 @@ signed off yet.
        route left 117 violations and it wrote no database (run top-eco-4).
        124.8 ps on the layout of run top-eco-6 (run flat-timing-4). The same
        pad changes, part of a trial whose routed layout missed setup at the
-       top, gave 501.3 to 593.5 ps in its plan (run top-eco-7). Open.
+       top, gave 501.3 to 593.5 ps in its plan (run top-eco-7). On the
+       layout rebuilt for the crossing change, 119.0 ps at SS and 92.1 ps at
+       FF (run flat-timing-5). Open.
    * - C-5
      - Setup -45.0 ps at SS on ``rsp_data`` into ``u_stage/return_data`` and
        -6.6 ps on ``req_addr[46]``.
@@ -310,6 +312,12 @@ signed off yet.
        repair; sign-off's slack item then passes at +5.6 ps (runs
        top-eco-3 and top-signoff-5), and at +7.9 ps after the repeater
        stages, where the whole run gives SIGNOFF PASS (run top-signoff-8).
+       On the layout rebuilt for the crossing change sign-off first found
+       -6.7 ps on three ``rsp_data`` bits (run top-signoff-9): every ECO
+       session had chosen its port budget reference register before reading
+       its extraction. A budget stage that reads the constraints after the
+       extraction swaps 53 cells (run top-eco-12), and the slack item then
+       passes at +9.9 ps (run top-signoff-10).
    * - C-6
      - Hold -29.1 ps at FF on 44 endpoints between the dispatcher's broadcast
        register and its centre copy.
@@ -329,7 +337,11 @@ signed off yet.
        ECO repairs hold with 8 ps of margin and its threshold swaps take the
        last two misses after its route; sign-off's slack item passes with
        +0.2 ps at FF (runs top-eco-3 and top-signoff-5), and with +2.6 ps
-       after the repeater stages (run top-signoff-8).
+       after the repeater stages (run top-signoff-8). On the layout rebuilt
+       for the crossing change, hold repair left one input path at -2.3 ps
+       (RSZ-0064); the last repair stage puts a delay cell beside each such
+       register pin (run top-eco-11), and sign-off's slack item passes with
+       +8.3 ps at FF (run top-signoff-10).
    * - C-7
      - 766 slew misses at SS on buffer chains of long nets.
      - medium
@@ -370,7 +382,7 @@ signed off yet.
        flit now crosses in 3 cycles (run ring-centre-1, bench run
        ringmerge). Routed with it, the ring paths pass with +37.2 ps at SS
        on the extracted wires (run top-route-6), and sign-off's slack item
-       passes on the delivered layout (run top-signoff-8). Placement alone
+       passes on the delivered layouts (runs top-signoff-8 and top-signoff-10). Placement alone
        still misses (``top_place_setup``). Open at placement only.
    * - C-9
      - Flat timing gave -147.4 ps on a path that sign-off timed at -45.0 ps.
@@ -389,7 +401,8 @@ signed off yet.
        pins' slack less a third of their slew was under 30 ps (187
        repeaters) were part of run top-eco-4, whose route failed in the
        spine band. On the layout of run top-eco-6 the miss is -123.7 ps
-       (run flat-timing-4). Sizing the 91 drivers of those nets to
+       (run flat-timing-4), and on the layout rebuilt for the crossing
+       change -73.5 ps (run flat-timing-5). Sizing the 91 drivers of those nets to
        ``BUFx16f`` took the estimate's pins under zero from 147 to 26 in
        its plan, but once routed that trial missed setup at the top by
        75.6 ps at SS: each sized driver's input slowed the long wire before

@@ -11,18 +11,18 @@ defined in the Buru-TLAS interface specification, and the reasons behind the
 layout are in the Buru-TLAS design plan.
 
 Both levels give SIGNOFF PASS from the sign-off command: the top in run
-top-signoff-8 and the tile in run tile-signoff-8. The macro still misses two
+top-signoff-10 and the tile in run tile-signoff-9. The macro still misses two
 of its targets, in the project's own flat timing of the top with its tiles
 (setup at SS on the broadcast into the tiles, and the skew over every
-register, run flat-timing-4), so no release is stated; see Known limits.
-Every figure below names the run that produced it. Layout figures come from
-the routed top of run top-route-6 after its ECO stages; the first of them
-(run top-eco-2) is the layout of runs top-models-2, top-signoff-3 and
-top-signoff-4, which give many of the timing, power and IR-drop figures
-below. Three later stages (runs top-eco-3, top-eco-5 and top-eco-6) resized
-and added a few hundred cells without moving a pin or a strap. The
-delivered layout is that of run top-eco-6: the views in ``views/`` were
-written from it (run top-models-3), and its sign-off run is top-signoff-8.
+register, run flat-timing-5), so no release is stated; see Known limits.
+Every figure below names the run that produced it. The delivered layout is
+that of run top-eco-12, on the RTL of run config-crossing-1, rebuilt from
+synthesis with the floorplan, pin regions, clock tree scripts and supply
+grid of the layout before it (runs top-route-7 to top-eco-12): the views in
+``views/`` were written from it, and its sign-off run is top-signoff-10.
+Figures that name older runs (top-route-6 and top-eco-2 to top-eco-6, and
+the runs that timed them) come from that earlier layout of commit 6ce5a1c's
+RTL and were not measured again on the delivered one.
 
 Outline and orientation
 -----------------------
@@ -209,11 +209,11 @@ and 8 ps hold uncertainty that each copy's timing already includes, and by
 the ring margins given under Placement in the row.
 
 Inside the macro, flat timing of the delivered top with its twelve tiles
-puts the latest register at 585.3 ps at SS, within the specification's
-595 ps, and the tiles' registers at 505.4 to 558.7 ps (run flat-timing-4).
-The skew over every register is 124.8 ps at SS against 100 ps, all of it
-within the top level's own tree (``u_bin/capture_morton`` at 460.5 ps to
-broadcast registers at 585.3 ps), and 96.6 ps at FF.
+puts the latest register at 560.4 ps at SS, within the specification's
+595 ps (run flat-timing-5). The skew over every register is 119.0 ps at SS
+against 100 ps, all of it within the top level's own tree
+(``u_bin/u_write/skid_data[275]`` at 441.3 ps to the latest register at
+560.4 ps), and 92.1 ps at FF.
 
 ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, and serves only
 the APB block. It enters on the north edge at x = 242.316 um (abstract of run
@@ -417,25 +417,26 @@ abstract, and it stops on any difference.
 
 ``make top-pin-check`` compares the pins of an abstract or a database with the
 pin order file, and ``make top-ring-pin-check`` checks the ring pins of an
-abstract. The pin order file was written again from the routed database of
-run top-eco-2, since the pin placer had moved 878 of the 2,131 pins within
-their regions (run top-models-2). The abstract of the delivered layout
-matches it in all 2,183 shapes of 2,131 pins (run top-models-3).
+abstract. The pin order file was written again from the delivered layout,
+since the pin placer of its rebuilt floorplan put 848 of the 2,183 shapes
+in another order within their regions: ``pclk`` and the APB pins after it
+on the north edge, and the L2 request, response and write pins on the south
+edge (run top-signoff-10). The ring pins did not move. The abstract of the
+delivered layout matches it in all 2,183 shapes of 2,131 pins.
 
 ``make top-views`` writes the abstract and the three timing models from the
 final database and sign-off's extraction. The timing models carry the
 macro's on-chip variation derates as annotated delays. ``make
 top-model-check`` compares every setup, hold and clock-to-output arc of each
 model with the macro's own timing and allows 10 ps. On the delivered layout
-(run top-eco-6) all 5,352 arcs of each corner agree, within 3.8 ps at SS,
-2.7 ps at TT and 2.0 ps at FF (run top-models-3), as on the layout of run
-top-eco-2 (run top-models-2). A model holds one clock to output
+(run top-eco-12) all 5,352 arcs of each corner agree, within 4.6 ps at SS,
+3.1 ps at TT and 2.3 ps at FF (run top-signoff-10). A model holds one clock to output
 figure, the latest arrival, so hold at your level is optimistic by up to
 273.7 ps at SS, 209.5 ps at TT and 171.0 ps at FF on a path that the macro
 launches (``rsp_ready``, run top-models-2). On the delivered layout ``make
 handoff`` passes the pin order, ring pin and crossbar checks and collects
 its 12 files, and the views that it rebuilds equal those in ``views/`` byte
-for byte (run top-handoff-2); it ran in this project's build folder, not on
+for byte (run top-signoff-10); it ran in this project's build folder, not on
 a clean checkout.
 
 Known limits
@@ -455,8 +456,8 @@ Known limits
 - Inside the macro, the broadcast reaches the hold buffers behind the tiles'
   input pins with up to 755 ps of slew, which neither the tiles' timing views
   nor the constraints limit. Sign-off therefore reads +59.8 ps on a path that
-  flat timing misses by 125.1 ps (run flat-timing-2), and by 123.7 ps on the
-  delivered layout (run flat-timing-4). A 100 ps slew limit at the tile
+  flat timing misses by 125.1 ps (run flat-timing-2), and by 73.5 ps on the
+  delivered layout (run flat-timing-5). A 100 ps slew limit at the tile
   inputs has been tried on a top taken to global route only (runs
   tile-slew-1 and tile-slew-2), repeater trees on those nets failed to route
   (run top-eco-4), and a trial that sizes their drivers up missed setup at
@@ -479,11 +480,11 @@ Known limits
        ring port (run top-signoff-3).
      - top-place-13, top-place-10, top-cts-9
    * - ``flat_timing``
-     - setup -123.7 ps at SS from the broadcast registers into the tiles'
-       input registers, and skew 124.8 ps at SS against 100 within the top
-       level's own tree; FF passes, with hold +2.6 ps as in sign-off
-     - flat-timing-4, on the layout of top-eco-6
+     - setup -73.5 ps at SS from the broadcast registers into the tiles'
+       input registers, and skew 119.0 ps at SS against 100 within the top
+       level's own tree; FF passes, with hold +8.3 ps
+     - flat-timing-5, on the layout of top-eco-12
    * - ``check_targets``
-     - clock skew 124.8 ps at SS against 100 over every register of the
-       macro. Clock insertion (585.3 ps) and every other target pass.
-     - flat-timing-4
+     - clock skew 119.0 ps at SS against 100 over every register of the
+       macro. Clock insertion (560.4 ps) and every other target pass.
+     - flat-timing-5

@@ -1087,6 +1087,50 @@ without fill, taps or macros.
      - 0
      -
      - top-route-7
+   * - top-signoff-9
+     - top
+     - 34191da, on top-eco-11
+     - sign-off run, stopped after its slack item failed (-6.7 ps at SS on three L2 response inputs)
+     - -6.7
+     - -16.6
+     -
+     -
+     -
+     -
+     - top-route-7
+   * - top-eco-12
+     - top
+     - 3c0de50, on top-eco-11
+     - budget stage (53 threshold swaps, constraints read after the extraction)
+     - +11.1
+     - 0
+     - +8.3
+     -
+     - 0 router violations
+     -
+     - top-route-7
+   * - top-signoff-10
+     - top
+     - the commit that adds its record, on top-eco-12
+     - sign-off run, SIGNOFF PASS (31 checks)
+     - +9.9
+     - 0
+     - +8.3
+     -
+     - 0
+     - 7,519.9 (cell area)
+     - top-signoff-10
+   * - flat-timing-5
+     - top and tiles, flat
+     - the commit that adds its record, on top-signoff-10
+     - flat timing at SS and FF; setup and skew fail at SS
+     - -73.5
+     - -848.3
+     - +8.3
+     -
+     -
+     -
+     - top-signoff-10
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

@@ -1,20 +1,20 @@
 name,figure,value
 buru_tlas,bench_sustained_cycles,20000
 buru_tlas,bench_sustained_instances,20000
-buru_tlas,cell_area_um2,7541.43
+buru_tlas,cell_area_um2,7519.93
 buru_tlas,core_area_um2,158704
 buru_tlas,die_area_um2,162389
-buru_tlas,excepted_endpoints,2650
+buru_tlas,excepted_endpoints,2654
 buru_tlas,exceptions,11
-buru_tlas,hold_slack_ns,0.002639
+buru_tlas,hold_slack_ns,0.008195
 buru_tlas,max_delays_ns,16
 buru_tlas,period_ns,1
-buru_tlas,power_mw,308.735
-buru_tlas,setup_slack_ns,0.007885
+buru_tlas,power_mw,308.287
+buru_tlas,setup_slack_ns,0.009879
 buru_tlas,sustained_instances_per_cycle,1
-buru_tlas,synth_cells,33339
-buru_tlas,timed_endpoints,55619
-buru_tlas,wire_length_um,1.42149e+06
+buru_tlas,synth_cells,33440
+buru_tlas,timed_endpoints,55671
+buru_tlas,wire_length_um,1.41293e+06
 xform_tile,bench_sustained_cycles,20000
 xform_tile,bench_sustained_instances,20000
 xform_tile,cell_area_um2,4064.15

@@ -1,5 +1,5 @@
-Top on the RTL of run config-crossing-1 (runs top-place-19 to top-eco-8)
-========================================================================
+Top on the RTL of run config-crossing-1 (runs top-place-19 to top-eco-12)
+=========================================================================
 
 The top runs again from synthesis on the RTL of run config-crossing-1, whose
 configuration copy stages its cluster id for the ring stage, with the flow
@@ -160,6 +160,60 @@ The ``slew_pins_over_limit_routed`` line counts 3,749 pins, all of them
 tile input pins, to which the session's design-wide limit applies and
 sign-off's electrical item does not (as in run top-eco-6).
 
+First sign-off run (run top-signoff-9, stopped)
+-----------------------------------------------
+
+``make top-final`` ended at 09:20. From sign-off's extraction (``signoff
+run signoff/buru_tlas.toml --only parasitics``), ``make top-views`` and
+``make top-model-timing`` wrote the views and block timing, ``make
+top-views-copy`` copied the views, and ``make signoff-buru_tlas
+SIGNOFF_JOBS=5`` started at 09:33. Every item that ended passed but one::
+
+  FAIL  slack        41 of 42 items passed, 348 s
+        fail setup/func/SS: -0.006655 ns (at least 0), rsp_data[317] to u_stage/return_data[317]$_DFF_P_/D; 3 of 27075 endpoints miss, by 0.0166 ns in all
+
+Sign-off counts the input budget of ``rsp_data[317]`` at SS from
+``u_ring/u_east/ring_out_data[202]``, whose clock arrives at 532.5 ps; the
+last repair stage had counted it from ``u_stage/return_data[346]`` at
+506.5 ps, and read +16.4 ps. The path runs from the port through
+``hold20566`` (``HB4xp67`` RVT, 185.9 ps at SS, put in at global route)
+and ``wire10045`` (``BUFx6f``) to the register. Every ECO session reads the
+constraints before its extraction, so ``at_mean_arrival`` chose its
+reference register on arrivals without wires.
+
+Items that passed before the run was stopped at 10:02, for the layout
+with the budget stage below: lock, rebuilt, size, structure, placement,
+crossings, design, grid, equiv, parasitics, bench (16 of 16), electrical
+(13 of 13), rtl, corners, coverage, lvs, power, clocks (16 of 16),
+exceptions, constrained, sdc, macros, ir (static, VDD and VSS over 27 pin
+shapes each on M9) and gatesim (24 of 24). DRC, routing, mutants, levels,
+goals and faults had not ended.
+
+Budget stage (run top-eco-12)
+-----------------------------
+
+A stage of its own (``6_7_eco``, ``flow/buru_tlas/eco_budget.tcl``,
+commit 3c0de50) now runs between the last repair stage and the final
+stage. It reads the last repair stage's extraction first and the
+constraints after it, so that the port budgets count from the register
+whose clock arrives nearest the mean on the extracted wires, and swaps
+cells to a faster threshold of the same footprint on each path under
+10 ps of setup, where the cell's output keeps 25 ps of hold (and the
+reverse for hold under 3 ps). No wire changes. It ran from 09:55 to
+10:00::
+
+  eco budget: reference_register clk,u_results/read_bank$_DFF_P_/CLK
+  eco budget: setup_wns_before_slow_ps -5.4
+  eco budget: round 1: 23 setup and 0 hold endpoints under their margins, 53 and 0 cells swapped, setup 11.1 ps, hold 8.2 ps
+  eco budget: swaps_kept 53
+  eco budget: hold_wns_after_slow_ps 8.2
+  eco budget: setup_wns_after_slow_ps 11.1
+  eco budget: hold_wns_after_fast_ps 8.3
+
+The 53 swaps are 30 ``HB4xp67`` delay cells from RVT to LVT, 14
+``BUFx6f`` and 7 ``BUFx2`` from LVT to SLVT, and 2 ``BUFx16f`` from RVT
+to LVT. The final stage then ran again (to 10:02).
+
 Tile sign-off on the rebuilt tile (run tile-signoff-9)
 -------------------------------------------------------
 
@@ -176,12 +230,13 @@ The tile was rebuilt from synthesis in the same build folder as this top
 
 Setup is +40.2 ps at SS and hold +16.4 ps, against +34.4 and +17.5 ps in
 run tile-signoff-8; the rebuilt tile is therefore not the same layout as
-that run's, though its inputs' content is. Wire length is 136,847 um and
+that run's. Wire length is 136,847 um and
 power 14.91 mW. ``runs/signoff.csv`` holds these figures.
 
-Not yet run
------------
+Sign-off
+--------
 
-The closing stage's route, the two repeater stages after it, the final
-stage, sign-off, the views, flat timing, the target check and the hand-off
-checks had not run to their end on this RTL when this record was written.
+The whole sign-off run on the budget stage's layout gave SIGNOFF PASS with
+31 items (run top-signoff-10, ``runs/top-signoff-10.rst``), which also
+holds the project's own checks, flat timing (run flat-timing-5) and the
+hand-off on this layout.
