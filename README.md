@@ -117,16 +117,16 @@ Closed:
   marker beyond the stock rules, LVS, routing, bench, coverage, mutants,
   goals and the five faults. The layout ran from synthesis through the
   detailed route (clean after 9 iterations, run top-route-7) and five ECO
-  stages whose incremental routes all ended clean: hold cells and
+  stages, four of them with an incremental route that ended clean: hold cells and
   threshold swaps (top-eco-8), slew sizing and clock drivers (top-eco-9),
   11 repeaters (top-eco-10), a delay cell beside each register pin whose
   hold the earlier rounds left under 3 ps (top-eco-11), and threshold
   swaps against the port budgets as counted on the extracted wires
-  (top-eco-12), which closed the -6.7 ps at SS that the first sign-off run
-  read on three L2 response inputs (run top-signoff-9). The stages'
-  scripts are those of the earlier layout of commit 6ce5a1c (last signed
-  off in run top-signoff-8) with these two stages' changes; none became
-  unneeded.
+  (top-eco-12, no wire changed), which closed the -6.7 ps at SS that the
+  first sign-off run read on three L2 response inputs (run top-signoff-9).
+  The stages' scripts are those of the earlier layout of commit 6ce5a1c
+  (last signed off in run top-signoff-8), with the delay cells added to the
+  last repair stage and the budget stage new; none became unneeded.
 - The ring stage with its centre skid buffer: a flit crosses in 3 cycles,
   the bench run `ringmerge` checks latency under back-pressure and the
   DONE's hold and priority (run ring-centre-1), and on the routed top's
@@ -156,8 +156,9 @@ Open, with what was measured:
   delivered layout (run flat-timing-5, `runs/top-signoff-10.rst`), by
   123.7 ps on the layout of commit 6ce5a1c (`runs/flat-timing-4.rst`), and by 125.1 ps on 142
   broadcast bits into the tiles on an earlier layout
-  (`runs/flat-timing-2.rst`), which sign-off times at +59.8 ps. The
-  broadcast reaches the tiles' input hold buffers at up to 687 ps of slew;
+  (`runs/flat-timing-2.rst`), which sign-off times at +59.8 ps. On that
+  layout the broadcast reached the tiles' input hold buffers at up to 687 ps
+  of slew;
   the tile views' input arcs are characterised at a sharp edge, and no
   view or constraint limits slew at a tile pin. A trial that writes the
   views' setup arcs at a 100 ps input limit and sets that limit on the
