@@ -367,6 +367,21 @@ class HandWorkedRecords(unittest.TestCase):
         self.assertEqual(tlas.axis_code(0x02800000, 0x02800000, setup), 255)
         self.assertEqual(tlas.axis_code(ZERO, ZERO, setup), 0)
 
+    def test_half_range_at_the_foot_of_the_normal_range(self):
+        print("records: half ranges of 2^-127 and 2^-126 from cancellation", flush=True)
+        # 1.5 * 2^-126 - 2^-126 = 2^-127 is tiny before rounding, so h is +0 and the scale +0
+        setup = tlas.setup_axis(0x01000000, 0x01400000)
+        self.assertEqual(setup.origin_half, MIN_NORMAL)
+        self.assertEqual(setup.h, ZERO)
+        self.assertEqual(setup.scale, ZERO)
+        self.assertEqual(tlas.axis_code(ONE, ONE, setup), 0)
+
+        # 1.5 * 2^-125 - 2^-125 = 2^-126 is the least normal number, and 128/h overflows to +inf
+        setup = tlas.setup_axis(0x01800000, 0x01C00000)
+        self.assertEqual(setup.h, MIN_NORMAL)
+        self.assertEqual(setup.scale, INF)
+        self.assertEqual(tlas.axis_code(ONE, ONE, setup), 255)
+
     def test_code_boundaries(self):
         print("records: code boundaries", flush=True)
         setup = tlas.setup_axis(ZERO, D("256"))

@@ -92,6 +92,8 @@ module buru_tlas_tb;
   localparam logic [31:0] F_HALF_SQRT2 = 32'h3F35_04F3;
   localparam logic [31:0] F_2POW_M125 = 32'h0100_0000;
   localparam logic [31:0] F_2POW_M124 = 32'h0180_0000;
+  localparam logic [31:0] F_1P5_2POW_M125 = 32'h0140_0000;
+  localparam logic [31:0] F_1P5_2POW_M124 = 32'h01C0_0000;
 
   // Run selection
   string test_name = "workload";
@@ -2337,10 +2339,17 @@ module buru_tlas_tb;
     vectors_plain(40);
     run_build(directed_records.size(), GEN_DIRECTED, {F_ONE, fp_negate(F_TEN), F_FIVE, 32'h7FC0_0001, F_TEN, F_FIVE}, build);
 
-    // Infinite bounds and a range whose scale overflows or whose half range is tiny
+    // Infinite bounds, a range whose scale overflows and one whose halves flush to zero
     vectors_plain(40);
     run_build(directed_records.size(), GEN_DIRECTED, {F_2E_38, F_1E_37, FP_POS_INF, FP_NEG_ZERO, FP_POS_ZERO, FP_NEG_INF},
               build);
+
+    // Half ranges at the foot of the normal range, both from cancellation: x's is 2^-127 before
+    // rounding, so tiny and a scale of +0, and y's is 2^-126, the least normal number, whose
+    // scale overflows to +infinity
+    vectors_plain(40);
+    run_build(directed_records.size(), GEN_DIRECTED,
+              {F_ONE, F_1P5_2POW_M124, F_1P5_2POW_M125, F_MINUS_ONE, F_2POW_M124, F_2POW_M125}, build);
 
     // Subnormals and tiny results
     vectors_tiny();
