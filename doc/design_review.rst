@@ -80,9 +80,11 @@ commit at which it passed, and says what has not been run yet.
      - The scale is 128/h with h = max/2 - min/2, and +0 unless h is a
        positive finite normal number. Codes clamp to 0 to 255, and a NaN
        gives 0. R2-4 completes the fix for the centroid.
-     - Model tests (degenerate scene axis, code boundaries) pass, and the bench
-       run arith (degenerate, tiny, NaN, infinite and overflowing scene bounds)
-       passes at commit f1ffd83.
+     - Model tests (degenerate scene axis, code boundaries, half ranges of
+       2^-127 and 2^-126) pass, and the bench run arith (degenerate, NaN,
+       infinite and overflowing scene bounds, and half ranges that are tiny
+       or the least normal number) passes at commit f395b73 (run
+       scene-tiny-1).
    * - DR-6
      - A core reset of one cluster in mid-traffic clears its ring stage, so a
        BUILD for another cluster and a DONE of another cluster that were

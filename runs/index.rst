@@ -1131,6 +1131,17 @@ without fill, taps or macros.
      -
      -
      - top-signoff-10
+   * - scene-tiny-1
+     - top
+     - f395b73
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - scene-tiny-1
 
 The tile-draft row is the tile's first RTL, placed at 68.3% utilization
 before its multiplier and adder were reworked; its record is part of

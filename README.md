@@ -45,8 +45,8 @@ Figures name the run that made them; run records are in `runs/`.
 | Cells | about 292,000 placed | 12 x 24,120 + 40,538 = 329,978 with `TILE_COUNT` = 12, the least allowed | `runs/top-place-2.rst` |
 | Outline | about 2:1, channels at most 12 um | 574.992 x 282.420 um = 162,389 um2 (2.04:1), channels 1.85 to 10.49 um | `runs/top-place-3.rst` |
 | Die area (goal at RTL freeze) | top at most 162,390 um2, tile 6,312 um2 | top 162,389 um2 (`goals` passes, run top-signoff-10), tile 6,311.2 um2 (`goals` passes, run tile-signoff-9) | `runs/signoff.csv` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels (top 990 lines, 483 branches) | `signoff --only coverage`, run config-crossing-1 (top), commit f1ffd83 (tile) |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, run config-crossing-1 (top), commit f1ffd83 (tile) |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (top 990 lines, 483 branches) | `signoff --only coverage`, run scene-tiny-1 (top), commit f1ffd83 (tile) |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 and 20 | `signoff --only mutants`, run scene-tiny-1 (top), commit f1ffd83 (tile) |
 | Clock insertion and skew | at most 595 ps and 100 ps | 560.4 ps at the latest register, 119.0 ps of skew at SS (fails) and 92.1 ps at FF, in flat timing of the layout of run top-eco-12 with its tiles (run flat-timing-5) | `runs/top-signoff-10.rst` |
 | Macro timing views | port arcs within 10 ps of the block's timing | 5,352 arcs a corner at SS, TT and FF, worst 4.6 ps, on the layout of run top-eco-12 | `runs/top-signoff-10.rst` |
 | Ring pins | west and east pins matched | 258 pairs matched in the LEF; two abutted copies meet setup with at least 261.4 ps at SS and hold with 135.8 ps at FF on every ring path (layout of run top-eco-12) | `runs/top-signoff-10.rst` |
@@ -178,6 +178,13 @@ Open, with what was measured:
   two trials; neither gave a layout that sign-off would pass.
 - `make signoff-check-targets` fails on that skew (119.0 ps) and passes the
   rest (run flat-timing-5).
+- Bench run arith gained a case after run top-signoff-10: scene axes whose
+  half range is 2^-127 (tiny, scale +0) and 2^-126 (the least normal
+  number, scale +infinity), which catches a tininess test moved from
+  exponent 0 to exponent 1 (run scene-tiny-1, `runs/scene-tiny-1.rst`).
+  Bench, coverage and mutants pass on the RTL with it; gate-level
+  simulation of the new case on the synthesized and final netlists has not
+  run, since the whole sign-off run is older than the case.
 - At placement the ring's port registers stay about 290 um from their pins
   (`top_place_setup`); the clock-tree stage moves them beside their pins.
 - `make signoff` end to end from a clean checkout has not run to its end on
